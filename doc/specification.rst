@@ -1,0 +1,247 @@
+Braintree-HSC specification
+===========================
+
+Braintree-HSC corrects the amplitude and phase settling of a frequency synthesizer after each hop. Calibration models the settling of each band as a sum of complex damped exponentials, and the block multiplies every baseband sample by one plus that sum. One RTL is hardened as two flat, logic-only blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Sample clock ``clk``
+     - Ring and shift clock
+     - Planned placed cells
+   * - hsc_asap7
+     - ASAP7
+     - 1.000 ns at SS, 0.63 V, 100 C
+     - 10 ns
+     - about 45,000
+   * - hsc_sg13g2
+     - IHP SG13G2
+     - 6.024 ns at slow, 1.08 V, 125 C
+     - 40 ns
+     - about 30,000
+
+On ASAP7 the block serves a two-channel vector signal generator at 1 GS/s, one instance per channel. On IHP it serves a one-channel frequency-hopping transmitter at 166 MS/s. The top module is ``braintree_hsc``, with the parameter ``TERMS`` (terms per band, 2 to 4). There are no macros or memories. The ports, the ring frames, the registers and the outcome of every pair of requests that meet are given in the interface note (Braintree-HSC interface). This document gives the function, the arithmetic and the implementation plan.
+
+Data flow
+---------
+
+Samples enter on the west edge and leave on the east edge, one complex sample per clock. The correction for the sample transferred at clock edge ``t`` is ``c(t) = 1 + sum_k z_k(t)``, and the output is ``x * c(t)``, rounded and saturated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Sample path
+     - input register, delay to meet the correction, complex multiply, round, saturate, output register
+   * - Sum tree
+     - rounds each term to 18 bits, adds unity and the terms, saturates
+   * - Generator bank
+     - one four-clock recurrence per term, with its staging register and active step factor
+   * - Parameter table
+     - 4 bands x ``TERMS`` entries of 120 bits in flip-flops, plus one shadow entry per term, one slice per term
+   * - Hop controller
+     - sample index, three-entry descriptor buffer, lead and spacing checks, staging copy, reload
+   * - Ring interface
+     - frame decode and forwarding, entry assembly, four-phase handshake to the sample domain, status
+   * - Pass-through
+     - 128-bit bus and valid, two register stages, no reset
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input and output samples ``x``, ``y``
+     - 16-bit signed I and Q, full scale 2^15
+   * - Correction ``c`` and each rounded term
+     - 18-bit signed I and Q, unity 2^16
+   * - Generator state ``z``
+     - 26-bit signed I and Q, unity 2^24
+   * - Step factor ``R``
+     - 16-bit signed I and Q, unity 2^15, so the value lies in [-1, 1)
+   * - Starting amplitudes ``A0`` to ``A3``
+     - 11-bit signed I and Q, unity 2^11, so each lies in [-0.5, 0.5)
+
+Two operations fix every narrowing. ``rnd(v, s)`` divides the integer ``v`` by 2^s and rounds to nearest with ties away from zero: ``floor((v + 2^(s-1)) / 2^s)`` for ``v >= 0`` and ``-floor((-v + 2^(s-1)) / 2^s)`` for ``v < 0``. ``sat(v, w)`` clamps ``v`` to [-2^(w-1), 2^(w-1) - 1].
+
+Generator recurrence
+~~~~~~~~~~~~~~~~~~~~
+
+For a state ``z = (zi, zq)`` and a step factor ``R = (ri, rq)``::
+
+    step(z).i = sat(rnd(zi*ri - zq*rq, 15), 26)
+    step(z).q = sat(rnd(zi*rq + zq*ri, 15), 26)
+
+A hop whose start sample is transferred at edge ``t0`` loads the term with the band's entry::
+
+    z(t0 + j) = (A_j.i * 2^13, A_j.q * 2^13)        for j = 0, 1, 2, 3
+    z(t)      = step(z(t - 4)) with the band's R     for t >= t0 + 4, until the next hop
+
+``t`` counts every rising edge of ``clk``, whether or not a sample is transferred. Before the first hop after a sample reset every term is zero.
+
+Correction and output
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    term_k.i = sat(rnd(z_k.i, 8), 18)          term_k.q likewise
+    c.i      = sat(2^16 + sum_k term_k.i, 18)
+    c.q      = sat(sum_k term_k.q, 18)
+    y.i      = sat(rnd(x.i*c.i - x.q*c.q, 16), 16)
+    y.q      = sat(rnd(x.i*c.q + x.q*c.i, 16), 16)
+
+With every term zero, ``y = x`` exactly. The reference model (``model/``) is bit-exact to these equations.
+
+Why the state is wide
+~~~~~~~~~~~~~~~~~~~~~
+
+A settling term with a time constant of 2 us at 1 GS/s has ``R = 0.99800^4``, about 32,703/32,768. With an 18-bit state, rounding to nearest stops the decay where one step changes the state by less than half an LSB: 252 LSB, a residue of 0.4% (-48 dBc) for the whole dwell. The 8 guard bits of the 26-bit state move that dead zone to 252 LSB of the state, which is below one LSB of the 18-bit term. The testbench checks that a term starting at 0.25 with a time constant of 2 us or 10 us decays below 8 LSB of the term.
+
+Hop timing
+----------
+
+Descriptors, the sample index, the lead and spacing rules, the staging copy at ``n0 - 16`` and the reload at ``n0`` are defined in the interface note. The three-entry buffer lets ``hop_ready`` stay registered and high while one hop is pending, so the sequencer can offer the next hop as early as it likes.
+
+The table read fans out to every term, so it is taken well ahead of the start: at ``n0 - 16`` each term copies its entry of the new band into its staging register. At the start only a one-bit strobe is broadcast. Each term multiplies by an active step factor of its own, which takes the staged ``R`` at the reload, so the old band keeps its factor until its last sample.
+
+The terms advance on every clock after their hop starts. The synthesizer settles in real time and the DAC path cannot stall, so a gap in the input stream is elapsed time at the output. Advancing the terms only on transferred samples would leave them too large after a gap (with ``R = 0.998`` per four samples, 28% too large after a gap of 500 clocks).
+
+Parameter table and ring
+------------------------
+
+The table lives in the sample domain, one slice per term beside its generator. Each slice holds the four band entries of its term and one shadow entry. A WRITE fills a shadow entry, and a COMMIT copies every term's shadow entry into one band at a single ``clk`` edge. A hop therefore always uses a complete set of a band's terms, either the old set or the new one, even while software rewrites the band.
+
+The ring side assembles a whole frame, then hands the request (command, address and 120 bits of data) to the sample domain by a four-phase level handshake. The request and the acknowledge each pass a two-flip-flop synchronizer. The ring side holds the command, address and data from the rise of the request until the acknowledge has returned, and the sample side samples them only on the rising edge of its synchronized request, so they are stable for at least two ``clk`` periods before use. The sample side holds read data the same way until the ring side has seen the acknowledge. Each side is cleared by its own reset alone, and the held address and data are not reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (hsc_asap7, hsc_sg13g2)
+     - Uncertainty, hold and setup
+   * - sample clock
+     - ``clk``
+     - 1.000 ns, 6.024 ns
+     - 10 and 30 ps, 50 and 180 ps
+   * - ring clock
+     - ``ring_clk``
+     - 10 ns, 40 ns
+     - as above
+
+The clocks are asynchronous. The only crossings are the ring handshake (request, acknowledge and the data that they qualify), the ring side's view of the sample reset, and the sample side's copy of the ring reset. Each crossing into a synchronizer is bounded to one period of the receiving clock in the constraints, and the qualified data to two.
+
+Resets
+------
+
+Each reset pin feeds a synchronizer of two flip-flops in each domain that uses it: ``rst_n`` in the ``clk`` domain (sample reset) and in the ``ring_clk`` domain (the ring side's view of it), ``ring_rst_n`` in the ``ring_clk`` domain (ring reset) and in the ``clk`` domain (table and shadow clear). One more flip-flop after each synchronizer drives the logic, so the ready outputs, driven straight from the synchronizer, fall one clock before the logic enters reset. With ``test_mode`` at 1 the synchronizers are bypassed.
+
+Minimum length. The ring side must see a sample reset to return frames as not taken, and the sample side must see a ring reset long enough to clear the table. A level that lasts ``n`` periods of the receiving clock is sampled at least ``n - 1`` times, and a two-flip-flop synchronizer needs two samples of the new level, plus one for a level that changes near an edge. Three ``ring_clk`` periods are therefore the least that the ring side always sees, and we add one for margin: both resets must be held low for at least four ``ring_clk`` periods (40 ns on hsc_asap7, 160 ns on hsc_sg13g2), which is 40 and 26 ``clk`` periods, far more than the sample side's three. Every pipeline and handshake is cleared by a single edge of its synchronized reset.
+
+Every clock gate in front of registers that a reset must clear has that reset in its enable, so those registers see clock edges during reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk`` at their periods
+   * - ``shift``
+     - 1
+     - 1
+     - both at the shift period, 10 ns (hsc_asap7) and 40 ns (hsc_sg13g2)
+
+``scan_en`` drives the test enable of every clock gate, so shift opens them all. Test mode bypasses the reset synchronizers. The constraints that the flow repairs with leave both pins free, so that shift paths between gated groups get hold repair (OpenSTA passes no edge through a gate whose test enable is held at 1). Only the sign-off mode files hold the pins by case analysis.
+
+Every flip-flop is scanned, in eight chains: seven in the ``clk`` domain and one in the ``ring_clk`` domain, so no chain crosses a clock and no lockup latch is needed. Chains are stitched by location after placement and never end on a synchronizer's first stage.
+
+Latency
+-------
+
+The latency from a transferred input to its output is six clocks, within the limit of eight. The sample is registered at the transfer edge ``k``. Its reload strobe, if it is a start sample, comes from that register and a registered index match, so the reloaded state leaves the loop at edge ``k + 1``. The sum tree rounds the terms at ``k + 2`` and registers ``c`` at ``k + 3``. The sample waits in three delay registers and meets its correction there. The complex multiplier reduces its partial products to carry-save form at ``k + 4`` and adds and rounds at ``k + 5``, and the output register saturates at ``k + 6``.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell utilization. It is fixed at RTL freeze from the measured cell area. Until then it is sized from an estimated cell area after the tree and repair, which gives the cores below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimated cell area
+     - Core
+   * - hsc_asap7
+     - 6,000 um2
+     - about 111 x 93 um
+   * - hsc_sg13g2
+     - 540,000 um2
+     - about 1,055 x 880 um
+
+- The sample path runs along the horizontal centre line, input registers at the west edge, the sum tree left of centre, the correction multiplier right of centre and the output registers at the east edge.
+- Generators sit above and below the sample path, each with its table slice on its outer side, so the table read is local.
+- The hop controller and ring interface sit in the north band, under their pins.
+- Pass-through stage 1 is placed just inside the north edge and stage 2 just inside the south edge, in the x range of ``pt_in`` and ``pt_out``. The route between them crosses the sample path in a whole period on vertical layers (ASAP7 M5 and M7, IHP Metal4).
+
+Pins by edge: west ``clk``, ``rst_n`` and the input stream; east the output stream; north the descriptor port, ``ring_clk``, ``ring_rst_n``, the ring and the pass-through input; south the pass-through output and the scan ports.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Straps and block pins
+     - Signal layers
+     - Static drop limit
+   * - hsc_asap7
+     - M1 and M2 followpins
+     - M8 and M9, pins on M9
+     - M1 to M7
+     - 2% per rail
+   * - hsc_sg13g2
+     - Metal1 followpins
+     - Metal5 and TopMetal1, pins on TopMetal1
+     - Metal1 to Metal5
+     - 3% per rail
+
+TopMetal2 belongs to the chip, and the IHP block draws nothing on it.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. A trunk runs to the block centre before the tree branches to the four quadrants. The port registers sit on all four edges and must arrive within the sign-off window around the mean, so the tree is balanced to them first. Clock gates are instances of a wrapper that synthesis maps to ICGx1 (ASAP7) or sg13g2_slgcp_1 (IHP). They gate each table entry's write, each shadow entry, each staging register, each generator loop and each pass-through data stage. ``ring_clk`` has a small tree of its own in the north band.
+
+Timing budget
+-------------
+
+At SS a stage on ASAP7 has about 800 ps of logic after clock-to-output, setup, 30 ps of uncertainty, 5% derate and the scan mux. On IHP at slow it has about 4.7 ns. Gate delays at IHP slow are 5.4 to 6 times those at ASAP7 SS in LVT, so a stage that closes on ASAP7 closes on IHP with room. RVT is 1.24 to 1.37 times slower than LVT at SS, and most cells are in the multipliers, so the 35% RVT floor must come largely from multiplier stages. Both multipliers are therefore cut so that a stage holds about 600 ps of LVT logic.
+
+The generator loop spans four clocks: the partial products and their reduction, the final additions of the two products of each component, rounding, and saturation with the reload select.
+
+Size
+----
+
+``TERMS`` is a parameter of the top with its default in the RTL. It is set once, after the first synthesis of both levels, to the value whose larger relative miss against the two placed-cell estimates is smallest (runs/, first synthesis).
