@@ -1,0 +1,26 @@
+{
+  "top": "braintree_hsc",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "braintree_hsc_tb",
+    "files": ["tb/braintree_hsc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +ring_period_ns=10"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hsc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/hsc_asap7.mk", "sdc": ["constraints/hsc_asap7.sdc"]},
+  "goal": {"figure": "bench_samples_per_clock", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
