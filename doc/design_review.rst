@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. Each row below is a case that broke the plan as it then stood, with the fix that the specification now carries and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A real term with a 2 us time constant at 1 GS/s (R = 32703/32768 per four samples) starting at 0.25 stops decaying at 252 LSB with an 18-bit state, leaving a 0.4% residue for the whole dwell.
+     - high
+     - 26-bit states with unity at 2^24, rounded to the 18-bit term only at the sum tree.
+     - model tests of the 2 us and 10 us decays (and of the 18-bit state sticking); bench run ``decay``
+   * - DR-2
+     - A descriptor sent in the clock after another one transfers because the registered ``hop_ready`` cannot fall in time, and is lost with a single pending slot.
+     - high
+     - A descriptor buffer (now three entries, see SR-4) with a registered ready, and a spacing check that rejects and counts a start less than 32 samples after the one before.
+     - bench run ``hops`` (consecutive descriptors, spacing 31 and 32)
+   * - DR-3
+     - With the sample reset held and no input, the generator loops' clock gates stay shut, so the loop registers keep their state and the first sample after reset is corrected by a stale term. Table slices likewise miss a ring reset.
+     - high
+     - Every clock gate in front of registers that a reset clears has that reset in its enable.
+     - bench run ``resets`` (reset held mid-dwell with no input, then unity correction and a table that reads zero after a ring reset)
+   * - DR-4
+     - A toggle handshake loses its parity when one side alone is reset, which drops a table write or invents two.
+     - high
+     - A four-phase level handshake, each side cleared by its own reset alone, held data not reset, idempotent transfers, frames returned as not taken while the sample domain is in reset, and a minimum reset length of four ring clock periods.
+     - bench run ``resets`` (each reset alone and both, at the minimum length, in every cycle of a write transfer)
+   * - DR-5
+     - A sample reset clears the pass-through valid bits and drops beats of an unrelated capture stream that cannot be refused.
+     - medium
+     - The pass-through has no reset.
+     - bench run ``passthrough`` (every beat in order through a sample reset)
+   * - DR-6
+     - An asynchronously forced ready output changes just before the neighbour's sampling edge.
+     - medium
+     - Both reset edges are synchronized; ready falls at the first edge of the synchronized reset and the logic enters reset one clock later.
+     - bench run ``resets`` (ready changes only at clock edges; no transfer accepted while in reset)
+   * - DR-7
+     - In shift mode at the fast corner, hold between flip-flops of two gated groups is never repaired, because the flow's constraints hold the test enables at 1 and OpenSTA then passes no edge through the gates.
+     - medium
+     - The constraints that the flow repairs with leave ``scan_en`` and ``test_mode`` free; only the sign-off mode files hold them.
+     - sign-off timing in mode ``shift`` at the fast corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - In sign-off mode ``shift``, holding ``scan_en`` at 1 by case analysis also holds every clock gate's test enable, so about 3,000 of 4,300 flip-flops have no clock and their shift paths are never timed on the final parasitics.
+     - high
+     - The shift mode file must leave the clock gates' test enables free and hold only the scan multiplexers' selects; sign-off then fails any scan flip-flop without a clock in that mode. Not built yet: the shift mode is built with the chains.
+     - sign-off timing in mode ``shift`` (pending until the chains are stitched)
+   * - SR-2
+     - The terms advanced only on transferred samples, but the synthesizer settles in real time and the DAC path cannot stall. After a 500-clock gap with R = 0.998 per four samples, the applied term was 28% too large.
+     - high
+     - Once a hop starts, its terms advance on every clock, and each sample takes the terms of the clock that transferred it. The sample index still counts transferred samples to find the start.
+     - model and bench run ``bubbles``
+   * - SR-3
+     - A ring reset that ends in mid-frame makes the node take a payload byte as a header and write garbage into its table, and leaves the next node misaligned.
+     - high
+     - A frame is an unbroken run of valid bytes. After a reset a node ignores bytes until valid has been low, and a frame of the wrong length or with a bad address is discarded and flagged.
+     - bench run ``ring`` (reset ending mid-frame, short and long frames)
+   * - SR-4
+     - With two descriptor entries the registered ready must fall while one hop is held, so a legal next hop offered early is accepted only after the first starts, by which time its lead is under 32 and it is rejected.
+     - high
+     - Three entries, with ready high while at most one descriptor is held, and the spacing checked against the last accepted descriptor.
+     - bench run ``hops`` (three and four descriptors in a row with one held)
+   * - SR-5
+     - A hop that reaches its staging copy while software is rewriting the band's terms one entry at a time loads a mixture of old and new terms.
+     - high
+     - WRITE fills a shadow entry per term, and COMMIT copies all of them into the band in one sample clock. A staging copy at the same edge gets the old set.
+     - bench run ``ring`` (hop during a rewrite of its band)
