@@ -1,0 +1,195 @@
+// Sample index, hop descriptor buffer and hop start strobes.
+module hsc_hop_control (
+  input  logic        clk,
+  input  logic        sample_reset,
+  input  logic        early_reset,
+  input  logic        hop_valid,
+  input  logic [1:0]  hop_band,
+  input  logic [23:0] hop_start,
+  output logic        hop_ready,
+  input  logic        sample_valid,
+  input  logic        sample_offer,            // s_axis_tvalid pin, for hop_ready only
+  input  logic        sample_ready,
+  output logic        stage_load,
+  output logic [1:0]  stage_band,
+  output logic        reload,
+  input  logic        status_clear,
+  output logic        rejected,
+  output logic [7:0]  rejected_count,
+  output logic [1:0]  band,
+  output logic        band_active,
+  output logic [1:0]  held,
+  output logic [23:0] index
+);
+
+  // PORT REGISTERS
+  logic        offer_valid;
+  logic        offer_ready;
+  logic [1:0]  offer_band;
+  logic [23:0] offer_start;
+
+  always_ff @(posedge clk) begin
+    offer_valid <= hop_valid;
+    offer_ready <= hop_ready;
+    offer_band <= hop_band;
+    offer_start <= hop_start;
+  end
+
+  // SAMPLE INDEX
+  // count is I at the last edge; ahead runs 16 samples in front for the staging match
+  logic [23:0] count;
+  logic [23:0] ahead;
+  logic [23:0] count_next;
+  logic [23:0] ahead_next;
+
+  always_comb begin
+    count_next = count + {23'd0, sample_valid};
+    ahead_next = ahead + {23'd0, sample_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      count <= '0;
+      ahead <= 24'd16;
+    end else begin
+      count <= count_next;
+      ahead <= ahead_next;
+    end
+  end
+
+  // DESCRIPTOR BUFFER
+  logic [23:0] slot_start [3];                 // slot 0 is the oldest
+  logic [1:0]  slot_band [3];
+  logic [1:0]  held_count;
+  logic        start_match;
+  logic        stage_match;
+  logic        start_next;                     // the next sample starts the oldest hop
+
+  // START STROBES
+  always_comb begin
+    reload = sample_valid & start_match;
+    stage_load = sample_valid & stage_match;
+    stage_band = slot_band[0];
+  end
+
+  always_comb begin
+    start_next = (held_count != 2'd0) && (count_next == slot_start[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      start_match <= 1'b0;
+      stage_match <= 1'b0;
+    end else begin
+      start_match <= start_next;
+      stage_match <= (held_count != 2'd0) && (ahead_next == slot_start[0]);
+    end
+  end
+
+  // LEAD AND SPACING
+  logic [1:0]  remaining;
+  logic [23:0] newest_start;
+  logic [23:0] lead;
+  logic [23:0] spacing;
+  logic        lead_ok;
+  logic        spacing_ok;
+  logic        transfer;
+  logic        accept;
+  logic        reject;
+  logic [1:0]  held_next;
+
+  always_comb begin
+    remaining = held_count - {1'b0, reload};
+    newest_start = slot_start[0];
+    if (held_count == 2'd2) begin
+      newest_start = slot_start[1];
+    end
+    if (held_count == 2'd3) begin
+      newest_start = slot_start[2];
+    end
+
+    lead = offer_start - count;
+    spacing = offer_start - newest_start;
+    lead_ok = !lead[23] && (lead >= 24'd32);
+    spacing_ok = !spacing[23] && (spacing >= 24'd32);
+
+    transfer = offer_valid & offer_ready;
+    accept = transfer && lead_ok && (remaining == 2'd0 || spacing_ok);
+    reject = transfer && !accept;
+    held_next = remaining + {1'b0, accept};
+  end
+
+  // BUFFER UPDATE
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      slot_start[0] <= slot_start[1];
+      slot_band[0] <= slot_band[1];
+      slot_start[1] <= slot_start[2];
+      slot_band[1] <= slot_band[2];
+    end
+
+    if (accept) begin
+      slot_start[remaining] <= offer_start;
+      slot_band[remaining] <= offer_band;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      held_count <= 2'd0;
+    end else begin
+      held_count <= held_next;
+    end
+  end
+
+  // READY
+  // The buffer drops a started descriptor one clock after the start edge, but hop_ready must
+  // already count it as gone, so the s_axis_tvalid pin enters the ready register through one gate.
+  logic       start_at_edge;
+
+  always_comb begin
+    start_at_edge = start_next & sample_offer & sample_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    hop_ready <= !early_reset && !sample_reset && (held_next <= 2'd1 || (held_next == 2'd2 && start_at_edge));
+  end
+
+  // STATUS
+  logic [1:0] band_last;
+  logic       band_seen;
+
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      band_last <= 2'd0;
+      band_seen <= 1'b0;
+    end else if (reload) begin
+      band_last <= slot_band[0];
+      band_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      rejected <= 1'b0;
+      rejected_count <= 8'd0;
+    end else if (status_clear) begin
+      rejected <= reject;
+      rejected_count <= {7'd0, reject};
+    end else if (reject) begin
+      rejected <= 1'b1;
+      if (rejected_count != 8'hff) begin
+        rejected_count <= rejected_count + 8'd1;
+      end
+    end
+  end
+
+  // the read sees every event up to the edge before the one that serves it
+  always_comb begin
+    band = reload ? slot_band[0] : band_last;
+    band_active = reload | band_seen;
+    held = remaining;
+    index = count_next;
+  end
+
+endmodule
