@@ -1,3 +1,4 @@
+import argparse
 import cmath
 import math
 import os
@@ -393,8 +394,8 @@ def write(path, first_line, records):
         handle.write("\n".join(records) + "\n")
 
 
-def write_case(case, table, lines, compact=False):
-    base = os.path.join(OUTPUT, case)
+def write_case(output, case, table, lines, compact=False):
+    base = os.path.join(output, case)
     write(base + ".table", header(case, "table entries, line 4*band+term"),
           ["%030x" % table[band][term] for band in range(BANDS) for term in range(TERMS_MAX)])
     stim = [stim_record(line) for line in lines]
@@ -425,18 +426,23 @@ def report(case, lines, summary):
         print("%10s TERMS %d: %s" % ("", terms, " ".join("%s=%d" % item for item in sorted(trace.coverage.items()))))
 
 
-def main():
-    os.makedirs(OUTPUT, exist_ok=True)
-    cases = [("workload", case_workload, False), ("hops", case_hops, False),
-             ("bubbles", case_bubbles, False), ("saturation", case_saturation, False),
-             ("decay2us", lambda: case_decay(2e-6), True), ("decay10us", lambda: case_decay(10e-6), True)]
-    only = sys.argv[1:]
-    for name, build, compact in cases:
-        if only and name not in only:
+CASES = [("workload", case_workload, False), ("hops", case_hops, False),
+         ("bubbles", case_bubbles, False), ("saturation", case_saturation, False),
+         ("decay2us", lambda: case_decay(2e-6), True), ("decay10us", lambda: case_decay(10e-6), True)]
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Regenerate the test vectors from the reference model.")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=OUTPUT, help="folder for the vector files")
+    options = parser.parse_args(arguments)
+    os.makedirs(options.output, exist_ok=True)
+    for name, build, compact in CASES:
+        if options.cases and name not in options.cases:
             continue
         table, lines = build()
-        report(name, lines, write_case(name, table, lines, compact))
+        report(name, lines, write_case(options.output, name, table, lines, compact))
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])
