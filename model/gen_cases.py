@@ -235,7 +235,7 @@ def case_hops():
     settle()
 
     # the largest lead is accepted and then blocks every later hop by spacing
-    held = offer(1, lead=(1 << 23) - 1)
+    offer(1, lead=(1 << 23) - 1)
     run(5)
     offer(2, lead=100)
     run(60)
@@ -342,7 +342,7 @@ def case_saturation():
     return table, driver.lines
 
 
-def decay_lines(rate, clocks):
+def decay_lines(clocks):
     """One hop at index 40 with a constant input of one half."""
     x = pack_sample(16384, 0)
     lines = [(1, x, 1, 0, 40)]
@@ -357,10 +357,10 @@ def case_decay(tau):
     table[0][0] = pack_entry((factor, 0), [(-512, 0)] * 4)
 
     # run until every phase of the term is below 8 LSB, then a margin
-    probe = simulate(2, table, decay_lines(factor, int(tau * SAMPLE_RATE * 10)))
+    probe = simulate(2, table, decay_lines(int(tau * SAMPLE_RATE * 10)))
     below = next(n for n in range(41, len(probe.term))
                  if all(abs(probe.term[m][0][0]) < 8 for m in range(n, n + 4)))
-    return table, decay_lines(factor, below + 2000)
+    return table, decay_lines(below + 2000)
 
 
 # FILE WRITERS

@@ -64,15 +64,6 @@ def unpack_entry(word):
     return step, amplitudes
 
 
-# GENERATOR STEP
-
-def step(z, r):
-    zi, zq = z
-    ri, rq = r
-    return (sat(rnd(zi * ri - zq * rq, 15), 26),
-            sat(rnd(zi * rq + zq * ri, 15), 26))
-
-
 # BLOCK
 
 class Block:
@@ -147,14 +138,12 @@ class Block:
         self.stage_next = False
 
         # hop start at sample n0
-        started = False
         if s_valid and self.held and self.held[0].start == index:
             desc = self.held.pop(0)
             self.active_step = [entry[0] for entry in self.staged]
             self.load = (0, [entry[1] for entry in self.staged])
             self.band = desc.band
             self.band_active = 1
-            started = True
             self.events.append((edge, "start", desc.band, desc.start))
         if s_valid and self.held and (self.held[0].start - STAGE_AHEAD) % INDEX_MOD == index:
             self.stage_next = True
@@ -214,7 +203,6 @@ class Block:
             self.m_data = self.pipe.pop(edge)
         else:
             self.m_valid = 0
-        self.started = started
         return Cycle(self.hop_ready, self.m_valid, self.m_data)
 
 

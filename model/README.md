@@ -26,7 +26,7 @@ The cases `decay2us` and `decay10us` are long and use the run-length files (`.rs
 | `hops` | lead of 32 and 31, spacing of 32 and 31, descriptors in consecutive clocks while one or none is held, modular wrap of lead and spacing, a descriptor at the edge where its predecessor starts |
 | `bubbles` | input valid about 60% of clocks, with hops, so terms advance through the gaps |
 | `saturation` | full-scale inputs with corrections near +2 and -2, step factors near -1-1j, and rounding ties of both signs |
-| `decay2us`, `decay10us` | one term starting at -0.25 with time constants of 2 us and 10 us at 1 GS/s, run until it is below 8 LSB of the 18-bit term |
+| `decay2us`, `decay10us` | one term starting at -0.25 with time constants of 2 us and 10 us at 1 GS/s, run until it is below 8 LSB of the 18-bit term, with a constant input of 0.5 |
 
 ## Model
 
@@ -37,4 +37,6 @@ Run the unit tests and regenerate the vectors from the repository root:
     python3 -m pytest model
     python3 model/gen_cases.py
 
-The generator is deterministic, so a rerun gives identical files.
+The generator is deterministic, so a rerun gives identical files, and one of the unit tests checks that the committed files are current. It prints the hops and the rounding ties and saturations that each case reaches. Give case names to write only those, and `--output DIR` to write elsewhere.
+
+The `hops` case ends with a descriptor 2^23 - 1 samples ahead, which is accepted and stays held, so the descriptor after it is rejected by the spacing rule. No case runs long enough for the sample index to wrap past 2^24.
