@@ -1,0 +1,90 @@
+LEVEL ?= hsc_asap7
+LEVELS = hsc_asap7 hsc_sg13g2
+THREADS ?= 4
+PYTHON ?= python3
+
+include flow/$(LEVEL).mk
+
+BUILD = build/$(LEVEL)
+DESIGN = designs/$(LEVEL).json
+RTL = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(DESIGN))
+TOOL_ENV = LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(SDC)
+
+OPENROAD_COMMON = flow/open.tcl flow/$(LEVEL).tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(DESIGN) $(RTL) flow/synth.tcl flow/$(LEVEL).tcl flow/abc_delay.script flow/clock_gate_$(KIT).v
+FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/tracks_sg13g2.tcl $(OPENROAD_COMMON)
+SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
+PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
+PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
+
+.PHONY: synth floorplan scan pdn place place-all early ci-flow clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%.stamp
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb $(BUILD)/place.png
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its stage's inputs change, so a stage reruns on content, not dates.
+define stamp
+	@mkdir -p $(BUILD)/logs
+	@{ md5sum $(2); $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run
+	@echo "$(LEVEL): $(1)"
+	@start=$$(date +%s); \
+	$(TOOL_ENV) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/logs/$(1).seconds
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),yosys -V)
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),openroad -version)
+$(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$@,$(SCAN_INPUTS),openroad -version)
+$(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
+	$(call stamp,$@,$(PDN_INPUTS),openroad -version)
+$(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),openroad -version)
+
+# STAGES
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run,synth,RTL_FILES="$(RTL)" yosys -c flow/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run,floorplan,openroad -no_init -exit flow/floorplan.tcl)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run,scan,openroad -no_init -exit flow/scan.tcl)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run,pdn,openroad -no_init -exit flow/pdn.tcl)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call run,place,openroad -no_init -exit flow/place.tcl)
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
+	$(call run,image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def \
+	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
+
+# BOTH LEVELS
+place-%:
+	$(MAKE) place LEVEL=$*
+
+place-all:
+	$(MAKE) -j2 $(addprefix place-,$(LEVELS))
+
+early: $(BUILD)/place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.odb
+
+# Each place run fails on an SDC object that is not found, an unconstrained endpoint or an unconnected supply pin.
+ci-flow: place-all
+
+clean:
+	rm -rf $(BUILD)

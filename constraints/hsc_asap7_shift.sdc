@@ -1,0 +1,7 @@
+set clk_period 10000
+set ring_clk_period 10000
+source constraints/hsc_asap7_units.sdc
+source constraints/hsc_clocks.sdc
+source constraints/hsc_shift.sdc
+source constraints/hsc_scan_shift.sdc
+source constraints/hsc_crossings.sdc

@@ -1,0 +1,7 @@
+set clk_period 40.0
+set ring_clk_period 40.0
+source constraints/hsc_sg13g2_units.sdc
+source constraints/hsc_clocks.sdc
+source constraints/hsc_shift.sdc
+source constraints/hsc_scan_shift.sdc
+source constraints/hsc_crossings.sdc

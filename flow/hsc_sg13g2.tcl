@@ -1,0 +1,59 @@
+set kit sg13g2
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# LIBRARIES
+set synth_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set flop_lib [lindex $synth_libs 0]
+set slow_libs $synth_libs
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set rc_script $platform/setRC.tcl
+set quiet_messages {}
+
+# SYNTHESIS
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+set synth_period_ps 6024
+set abc_driver sg13g2_buf_4
+set abc_load 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set clock_gate_map clock_gate_sg13g2.v
+
+# FLOORPLAN
+set cell_area_estimate 900000
+set target_utilization 0.58
+set aspect_width 1.2
+set core_margin {10.08 11.34}
+set site CoreSite
+set track_file [file dirname [info script]]/tracks_sg13g2.tcl
+set tap_cell ""
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# POWER GRID
+set supply_volts 1.2
+set grid_rails {Metal1}
+set rail_width 0.44
+set grid_straps {{TopMetal1 2.2 52.92 13.23} {Metal5 2.2 52.92 13.23}}
+set grid_pin_layer TopMetal1
+set grid_connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
+set grid_layer_rc {}
+
+# PLACEMENT
+set place_density 0.64
+set setup_margin 0
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_pins {SCD SCE}
+set scan_outputs {Q Q_N}
+set scan_chains {clk 7 ring_clk 1}
+set scan_out_buffer {sg13g2_buf_2 A X}

@@ -1,0 +1,45 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/$::env(LEVEL).tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# TECHNOLOGY AND CELLS
+foreach message $quiet_messages { suppress_message {*}$message }
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} { return $site }
+  }
+  error "site $name not found"
+}
+
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^.*STA-\d+.*not found.*$} $messages line]} {
+    error "constraints name an object that does not exist: $line"
+  }
+}
+
+proc write_report {name script} {
+  utl::teeStringBegin
+  uplevel 1 $script
+  set text [utl::teeStringEnd]
+  set file [open $::build/reports/$name w]
+  puts -nonewline $file $text
+  close $file
+  return $text
+}
+
+proc save {stage} {
+  write_db $::build/$stage.odb.tmp
+  file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+}
