@@ -1,6 +1,6 @@
 // Fast-hop amplitude and phase settling corrector.
 module braintree_hsc #(
-  parameter int TERMS = 3
+  parameter int TERMS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
