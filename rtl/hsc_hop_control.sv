@@ -36,8 +36,9 @@ module hsc_hop_control (
   end
 
   // SAMPLE INDEX
-  // count is I at the last edge; ahead runs 16 samples in front for the staging match
+  // count is I at the last edge, lead_low the lowest legal start and ahead the start that stages next
   logic [23:0] count;
+  logic [23:0] lead_low;
   logic [23:0] ahead;
   logic [23:0] count_next;
   logic [23:0] ahead_next;
@@ -50,15 +51,18 @@ module hsc_hop_control (
   always_ff @(posedge clk) begin
     if (sample_reset) begin
       count <= '0;
+      lead_low <= 24'd32;
       ahead <= 24'd16;
     end else begin
       count <= count_next;
+      lead_low <= lead_low + {23'd0, sample_valid};
       ahead <= ahead_next;
     end
   end
 
   // DESCRIPTOR BUFFER
   logic [23:0] slot_start [3];                 // slot 0 is the oldest
+  logic [23:0] slot_low [3];                   // start + 32, the lowest legal next start
   logic [1:0]  slot_band [3];
   logic [1:0]  held_count;
   logic        start_match;
@@ -87,10 +91,37 @@ module hsc_hop_control (
   end
 
   // LEAD AND SPACING
+  // A start is legal when it lies in [base + 32, base + 2^23) modulo 2^24. Both bounds are at hand as
+  // registers, so each check is two comparisons, written as trees because a subtractor's carry chain
+  // does not fit in front of the buffer update.
+  function automatic logic below(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] less;
+    logic [23:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 24; span = 2 * span) begin
+      for (int low = 0; low + span < 24; low = low + 2 * span) begin
+        less[low] = less[low + span] | (equal[low + span] & less[low]);
+        equal[low] = equal[low + span] & equal[low];
+      end
+    end
+    return less[0];
+  endfunction
+
+  function automatic logic in_window(input logic [23:0] start, input logic [23:0] base, input logic [23:0] low);
+    logic above_low;
+    logic below_high;
+    logic no_wrap;
+    above_low = !below(start, low);
+    below_high = below(start, {~base[23], base[22:0]});
+    no_wrap = !base[23] || (&base[22:5]);
+    return no_wrap ? (above_low & below_high) : (above_low | below_high);
+  endfunction
+
   logic [1:0]  remaining;
   logic [23:0] newest_start;
-  logic [23:0] lead;
-  logic [23:0] spacing;
+  logic [23:0] newest_low;
+  logic [23:0] offer_low;
   logic        lead_ok;
   logic        spacing_ok;
   logic        transfer;
@@ -101,17 +132,19 @@ module hsc_hop_control (
   always_comb begin
     remaining = held_count - {1'b0, reload};
     newest_start = slot_start[0];
+    newest_low = slot_low[0];
     if (held_count == 2'd2) begin
       newest_start = slot_start[1];
+      newest_low = slot_low[1];
     end
     if (held_count == 2'd3) begin
       newest_start = slot_start[2];
+      newest_low = slot_low[2];
     end
 
-    lead = offer_start - count;
-    spacing = offer_start - newest_start;
-    lead_ok = !lead[23] && (lead >= 24'd32);
-    spacing_ok = !spacing[23] && (spacing >= 24'd32);
+    lead_ok = in_window(offer_start, count, lead_low);
+    spacing_ok = in_window(offer_start, newest_start, newest_low);
+    offer_low = {offer_start[23:5] + 19'd1, offer_start[4:0]};
 
     transfer = offer_valid & offer_ready;
     accept = transfer && lead_ok && (remaining == 2'd0 || spacing_ok);
@@ -123,13 +156,16 @@ module hsc_hop_control (
   always_ff @(posedge clk) begin
     if (reload) begin
       slot_start[0] <= slot_start[1];
+      slot_low[0] <= slot_low[1];
       slot_band[0] <= slot_band[1];
       slot_start[1] <= slot_start[2];
+      slot_low[1] <= slot_low[2];
       slot_band[1] <= slot_band[2];
     end
 
     if (accept) begin
       slot_start[remaining] <= offer_start;
+      slot_low[remaining] <= offer_low;
       slot_band[remaining] <= offer_band;
     end
   end
