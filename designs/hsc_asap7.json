@@ -10,11 +10,20 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "braintree_hsc_tb",
-    "files": ["tb/braintree_hsc_tb.sv"],
+    "files": ["tb/hsc_tb_pkg.sv", "tb/braintree_hsc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +ring_period_ns=10"]
+    "plusargs": [
+      "+test=workload +ring_period_ns=10",
+      "+test=hops +ring_period_ns=10",
+      "+test=bubbles +ring_period_ns=10",
+      "+test=saturation +ring_period_ns=10",
+      "+test=decay +ring_period_ns=10",
+      "+test=ring +seed=2 +ring_period_ns=10",
+      "+test=resets +seed=3 +ring_period_ns=10",
+      "+test=passthrough +seed=4 +ring_period_ns=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hsc_model.py",
