@@ -17,7 +17,7 @@ SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
 PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
 
-.PHONY: synth floorplan scan pdn place place-all early ci-flow clean FORCE
+.PHONY: synth floorplan scan pdn place place-all early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -83,8 +83,14 @@ place-all:
 early: $(BUILD)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.odb
 
+check-floorplan: $(BUILD)/place.odb
+	$(TOOL_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
+
 # Each place run fails on an SDC object that is not found, an unconstrained endpoint or an unconnected supply pin.
 ci-flow: place-all
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -4,4 +4,5 @@ source constraints/hsc_sg13g2_units.sdc
 source constraints/hsc_clocks.sdc
 source constraints/hsc_func.sdc
 source constraints/hsc_ports.sdc
+source constraints/hsc_scan_ports.sdc
 source constraints/hsc_crossings.sdc
