@@ -36,7 +36,7 @@ module hsc_hop_control (
   end
 
   // SAMPLE INDEX
-  // count is I at the last edge, lead_low the lowest legal start and ahead the start that stages next
+  // count is the index at the last edge, lead_low the lowest legal start and ahead the start staged next
   logic [23:0] count;
   logic [23:0] lead_low;
   logic [23:0] ahead;
@@ -91,9 +91,9 @@ module hsc_hop_control (
   end
 
   // LEAD AND SPACING
-  // A start is legal when it lies in [base + 32, base + 2^23) modulo 2^24. Both bounds are at hand as
-  // registers, so each check is two comparisons, written as trees because a subtractor's carry chain
-  // does not fit in front of the buffer update.
+  // A start is legal when it lies in [base + 32, base + 2^23) modulo 2^24. The lower bound is kept in a
+  // register and the upper bound is the base with bit 23 inverted, so each check is two comparisons. They
+  // are written as trees because a subtractor's carry chain leaves too little of the clock for the update.
   function automatic logic below(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] less;
     logic [23:0] equal;
