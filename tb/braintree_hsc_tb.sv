@@ -1,4 +1,3 @@
-// Self-checking top-level testbench of braintree_hsc.
 module braintree_hsc_tb;
   import hsc_tb_pkg::*;
 
@@ -89,13 +88,11 @@ module braintree_hsc_tb;
 
   // EDGE COUNTS AND RESET PINS
   longint edge_count = 0;
-  longint ring_edge_count = 0;
   realtime last_clk_rise = -1.0;
   int rst_low_edges = 0;
   int rst_high_edges = 0;
   realtime rst_fall_time = 0.0;
   realtime rst_rise_time = -1.0;
-  realtime ring_rst_fall_time = 0.0;
   realtime ring_rst_rise_time = -1.0;
   int ring_resets = 0;
   int sample_resets = 0;
@@ -117,20 +114,15 @@ module braintree_hsc_tb;
     end
   end
 
-  always @(posedge ring_clk)
-    ring_edge_count <= ring_edge_count + 1;
-
   always @(negedge rst_n)
     rst_fall_time = $realtime;
 
   always @(posedge rst_n)
     rst_rise_time = $realtime;
 
-  always @(negedge ring_rst_n) begin
-    ring_rst_fall_time = $realtime;
+  always @(negedge ring_rst_n)
     if (ring_checks_on)
       ring_reset_started();
-  end
 
   always @(posedge ring_rst_n)
     ring_rst_rise_time = $realtime;
@@ -282,8 +274,6 @@ module braintree_hsc_tb;
   int latency_low = 1000;
   int latency_high = -1;
   bit measure = 0;
-  realtime measure_start = 0.0;
-  realtime measure_end = 0.0;
 
   // PASS-THROUGH
   bit pt_sent_valid [2];
@@ -710,6 +700,9 @@ module braintree_hsc_tb;
         fail("ring_out_data nonzero with ring_out_valid low");
       if (!frame.disturbed && !frame.missing)
         fail($sformatf("%s frame: byte %0d not forwarded", frame.label, position));
+      // A frame that starts after a ring reset has ended is forwarded whole or dropped whole.
+      if (frame.header_seen && !frame.missing && ring_rst_n && frame.sent_time > ring_rst_rise_time)
+        fail($sformatf("%s frame: cut at byte %0d after the ring reset ended", frame.label, position));
       frame.missing = 1;
     end else if (frame.missing) begin
       fail($sformatf("%s frame: byte %0d forwarded after the frame was cut", frame.label, position));

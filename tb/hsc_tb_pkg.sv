@@ -1,4 +1,3 @@
-// Reference arithmetic and sample-domain model for the braintree_hsc testbench.
 package hsc_tb_pkg;
 
   localparam int unsigned INDEX_MASK = 32'h00ff_ffff;

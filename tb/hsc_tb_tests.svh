@@ -749,6 +749,7 @@
     bit [119:0] status;
     ring_frame frame;
     int band;
+    int count;
     real offset;
 
     pt_percent = 60;
@@ -794,6 +795,26 @@
     ring_idle(12);
     clocks(200);
     check_all_entries("after a ring reset in mid-traffic");
+    load_table(entries);
+
+    // A frame for the node in each of the first ring clocks after a ring reset
+    for (int delay = 1; delay <= 6; delay++) begin
+      bit [119:0] data;
+      start_pulse(2, 4.0 * ring_period);
+      #(4.0 * ring_period);
+      @(negedge ring_clk);
+      repeat (delay - 1) @(negedge ring_clk);
+      frame = read_frame(table_address(delay % 4, 0));
+      frame.expect_taken = EITHER;
+      ring_send(frame);
+      ring_idle(transfer_wait);
+      if (frame.taken) begin
+        ring_fetch(data, count);
+        if (data !== 0)
+          fail($sformatf("READ %0d ring clocks after a ring reset returned %030h", delay, data));
+      end
+      ring_idle(4);
+    end
     load_table(entries);
 
     // Both resets together in mid-traffic
@@ -925,7 +946,8 @@
     $display("summary: %0d sample resets, %0d ring resets, %0d model forks, %0d pass-through beats, %0d notes",
              sample_resets, ring_resets, stage_forks, pt_beats_out, notes);
     if (ready_fall_delay_high >= 0)
-      $display("summary: ready fell %0d to %0d edges after rst_n", ready_fall_delay_low, ready_fall_delay_high);
+      $display("summary: ready fell %0d to %0d edges after rst_n fell and rose %0d to %0d edges after it rose",
+               ready_fall_delay_low, ready_fall_delay_high, ready_rise_delay_low, ready_rise_delay_high);
     if (errors == 0)
       $display("BENCH PASS");
     else
