@@ -728,7 +728,9 @@
       ring_queue(frame);
       while (frame.sent_time == 0)
         @(negedge ring_clk);
-      delay = offset * ring_period - ($realtime - frame.sent_time);
+      // A reset edge exactly on a ring_clk edge made the simulator drop that clock edge, so the edge lands
+      // a twentieth of a sample clock later, which keeps it in the same ring cycle.
+      delay = offset * ring_period - ($realtime - frame.sent_time) + clk_period / 20.0;
       if (delay > 0.0)
         #(delay);
       start_pulse(kind, 4.0 * ring_period);
