@@ -17,7 +17,7 @@ SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
 PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
 
-.PHONY: synth floorplan scan pdn place place-all early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place ir place-all early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -72,6 +72,9 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(call run,image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def \
 	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
+
+ir: $(BUILD)/place.odb
+	$(call run,ir,openroad -no_init -exit flow/ir.tcl)
 
 # BOTH LEVELS
 place-%:

@@ -38,7 +38,7 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set clock_gate_map clock_gate_asap7.v
 
 # FLOORPLAN
-set cell_area_estimate 6400
+set cell_area_estimate 5000
 set target_utilization 0.58
 set aspect_width 1.2
 set core_margin {2.16 2.16}
@@ -55,7 +55,7 @@ set clock_layers M4-M7
 set supply_volts 0.7
 set grid_rails {M1 M2}
 set rail_width 0.018
-set grid_straps {{M9 1.6 20.52 5.13} {M8 0.12 20.52 5.265}}
+set grid_straps {{M9 0.8 10.26 1.08} {M8 0.12 10.26 1.215}}
 set grid_pin_layer M9
 set grid_connects {{M1 M2} {M2 M9 -cut_pitch {0.114 0.114}} {M8 M9 -cut_pitch {0.114 0.114}}}
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).

@@ -21,7 +21,7 @@ set tie_low {sg13g2_tielo L_LO}
 set clock_gate_map clock_gate_sg13g2.v
 
 # FLOORPLAN
-set cell_area_estimate 900000
+set cell_area_estimate 710000
 set target_utilization 0.58
 set aspect_width 1.2
 set core_margin {10.08 11.34}
@@ -37,7 +37,7 @@ set clock_layers Metal2-Metal5
 set supply_volts 1.2
 set grid_rails {Metal1}
 set rail_width 0.44
-set grid_straps {{TopMetal1 2.2 52.92 13.23} {Metal5 2.2 52.92 13.23}}
+set grid_straps {{TopMetal1 2.2 37.8 9.45} {Metal5 2.2 37.8 9.45}}
 set grid_pin_layer TopMetal1
 set grid_connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
 set grid_layer_rc {}

@@ -39,6 +39,18 @@ proc write_report {name script} {
   return $text
 }
 
+proc check_supply_pins {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $floating]} { error "[llength $floating] supply pins are not connected: [lrange $floating 0 4]" }
+}
+
 proc save {stage} {
   write_db $::build/$stage.odb.tmp
   file rename -force $::build/$stage.odb.tmp $::build/$stage.odb

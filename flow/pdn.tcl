@@ -27,13 +27,7 @@ pdngen
 foreach layer_rc $grid_layer_rc {
   set_layer_rc -layer [lindex $layer_rc 0] -resistance [lindex $layer_rc 1]
 }
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
-  }
-}
-if {$floating} { error "$floating supply pins are not connected" }
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 save pdn

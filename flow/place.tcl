@@ -27,13 +27,7 @@ check_placement -verbose
 
 # CHECKS
 global_connect
-set floating 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
-  }
-}
-if {$floating} { error "$floating supply pins are not connected" }
+check_supply_pins
 estimate_parasitics -placement
 # An endpoint reached only from an asynchronous input counts as unconstrained in OpenSTA although its
 # set_max_delay bounds it; only an endpoint with no timed path at all fails here.
