@@ -110,7 +110,7 @@ Ports
      -
      - scan chains; ``scan_out`` is 0 in the RTL and is connected at scan insertion
 
-Every input goes to a register before any logic, and every output comes from a register. All registers change only on the rising edge of their clock.
+Every input goes to a register before any logic, with one exception: ``s_axis_tvalid`` also reaches the ``hop_ready`` register through one gate, so that ready counts a hop as started at the edge that transfers its start sample. Every output comes from a register, and all registers change only on the rising edge of their clock.
 
 Sample stream
 -------------
@@ -152,7 +152,7 @@ Register ring
 
 The ring carries bytes on ``ring_clk``. A frame is one unbroken run of clocks with ``ring_in_valid`` high, and frames are separated by at least one clock with ``ring_in_valid`` low. Byte 0 is the header, with the command in bits 7:4 and the hop count in bits 3:0.
 
-A node registers its input and its output, so every byte that it forwards leaves ``ring_out_*`` two ``ring_clk`` edges after it was sampled on ``ring_in_*``. ``ring_out_data`` is 0 whenever ``ring_out_valid`` is low. For each frame:
+A node registers its input and its output. A byte sampled on ``ring_in_*`` at ring edge ``r`` leaves on ``ring_out_*`` right after edge ``r + 1``, so the next node samples it at edge ``r + 2``. ``ring_out_data`` is 0 whenever ``ring_out_valid`` is low. For each frame:
 
 - hop count 0: forwarded unchanged;
 - hop count 2 or more: forwarded with the hop count decremented and every other byte unchanged;
@@ -323,7 +323,7 @@ Each domain has its own active-low reset pin. Both edges are synchronized into t
 Pass-through
 ------------
 
-``pt_out_valid`` and ``pt_out_data`` after a ``clk`` edge equal ``pt_in_valid`` and ``pt_in_data`` sampled two edges earlier, with no logic on the data. While ``pt_out_valid`` is low, ``pt_out_data`` holds its last value. Power-up values are undefined until two clocks have passed.
+A beat sampled on ``pt_in_valid`` and ``pt_in_data`` at edge ``k`` appears on ``pt_out_valid`` and ``pt_out_data`` right after edge ``k + 1``, with no logic on the data. While ``pt_out_valid`` is low, ``pt_out_data`` holds its last value. Power-up values are undefined until two clocks have passed.
 
 Scan and test
 -------------
