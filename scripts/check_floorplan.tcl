@@ -22,6 +22,7 @@ set edge_of {
 }
 set chain_clocks {clk 7 ring_clk 1}
 
+foreach message $quiet_messages { suppress_message {*}$message }
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
@@ -53,16 +54,13 @@ switch -- $fault {
     }
   }
   utilization { set target_utilization 0.70 }
-  plain_flop {
-    set done 0
+  scan_cell { lappend scan_pins UNKNOWN }
+  chain_break {
     foreach inst [$block getInsts] {
-      if {$done} break
-      foreach {plain scan} $scan_twins {
-        if {[[$inst getMaster] getName] eq $scan} {
-          $inst swapMaster [[ord::get_db] findMaster $plain]
-          set done 1
-          break
-        }
+      set iterm [$inst findITerm [lindex $scan_pins 0]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        break
       }
     }
   }
@@ -136,6 +134,7 @@ set drawn_forbidden {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      if {[$box isVia]} continue
       if {[[$box getTechLayer] getName] in [dict get $target forbidden]} { lappend drawn_forbidden [$net getName] }
     }
   }
@@ -143,41 +142,93 @@ foreach net [$block getNets] {
 check [expr {![llength $drawn_forbidden]}] "nothing drawn on [dict get $target forbidden]"
 
 # SCAN
-set scan_masters {}
-set plain_masters {}
-foreach {plain scan} $scan_twins {
-  lappend plain_masters $plain
-  lappend scan_masters $scan
-}
+# A scan flop is any register whose cell has the scan pins, whatever drive repair gave it.
 set plain_flops {}
 set scan_flops 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name in $scan_masters} { incr scan_flops }
-  if {$name in $plain_masters} { lappend plain_flops [$inst getName] }
+set registers 0
+foreach cell [all_registers -edge_triggered -cells] {
+  incr registers
+  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  set found 0
+  foreach pin $scan_pins {
+    if {[$master findMTerm $pin] ne "NULL"} { incr found }
+  }
+  if {$found == [llength $scan_pins]} { incr scan_flops } else { lappend plain_flops [get_full_name $cell] }
 }
-set registers [llength [all_registers -edge_triggered]]
 check [expr {![llength $plain_flops] && $scan_flops == $registers}] "every flip-flop scanned: $scan_flops scan flops of $registers registers [lrange $plain_flops 0 3]"
 
-# Chains: follow each scan_in port through the scan inputs to a scan_out port.
+# Chains: follow each scan_in port through buffers and scan inputs to a scan_out port.
+proc through_buffers {net} {
+  while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match -nocase "*buf*" [[$inst getMaster] getName]]} break
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} break
+    set net $out
+  }
+  return $net
+}
+
+# The instance that drives a net, looking back through buffers.
+proc driver_of {net} {
+  while {1} {
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {$inst eq "" || ![string match -nocase "*buf*" [[$inst getMaster] getName]]} { return $inst }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+}
+
+# The scan flop whose scan input a net reaches, directly or through at most three small cells (buffers, inverters).
+proc next_in_chain {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $::si_pin} { return [$iterm getInst] }
+  }
+  if {$depth == 0} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[llength [$inst getITerms]] > 4 || [$inst findITerm $::si_pin] ne "NULL"} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [next_in_chain [$out getNet] [expr {$depth - 1}]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
+
 set domain {}
 foreach clock [dict keys $chain_clocks] {
-  foreach cell [all_registers -clock $clock -cells] { dict lappend domain [get_full_name $cell] $clock }
+  foreach cell [all_registers -clock $clock -cells] { dict lappend domain [[sta::sta_to_db_inst $cell] getName] $clock }
 }
 set si_pin [lindex $scan_pins 0]
 set chains 0
 set chained 0
 set chain_faults {}
 for {set index 0} {$index < 8} {incr index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set net [through_buffers [[$block findBTerm "scan_in\[$index\]"] getNet]]
   set clocks {}
   set length 0
+  set last ""
+  set seen {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq $si_pin} { set next [$iterm getInst] }
-    }
-    if {$next eq ""} break
+    set next [next_in_chain $net 3]
+    if {$next eq "" || [dict exists $seen $next]} break
+    dict set seen $next 1
     incr length
     set name [$next getName]
     foreach clock [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}] { dict set clocks $clock 1 }
@@ -185,17 +236,12 @@ for {set index 0} {$index < 8} {incr index} {
     foreach iterm [$next getITerms] {
       if {[[$iterm getMTerm] getName] in $scan_outputs} { set out [$iterm getNet] }
     }
-    if {$out eq ""} break
+    if {$out eq "" || $out eq "NULL"} break
     set net $out
-    # scan_out buffers: follow a single buffer to the port.
-    if {[llength [$net getBTerms]]} break
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster [lindex $scan_out_buffer 0]] && [[$iterm getMTerm] getName] eq [lindex $scan_out_buffer 1]} {
-        set net [[[$iterm getInst] findITerm [lindex $scan_out_buffer 2]] getNet]
-      }
-    }
+    set last $next
   }
-  set reaches_port [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$index\]"}]
+  set driver [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]]
+  set reaches_port [expr {$length > 0 && $driver eq $last}]
   if {$length > 0} { incr chains }
   incr chained $length
   set wanted [expr {$index < [dict get $chain_clocks clk] ? "clk" : "ring_clk"}]

@@ -21,6 +21,17 @@ placed_level() {
     make check-floorplan LEVEL=$1
 }
 
+# Each planted defect must make the floorplan check fail.
+planted_faults() {
+    for fault in pin_side utilization scan_cell chain_break signal_layer; do
+        if FAULT=$fault make check-floorplan LEVEL=$1 > build/ci/fault_$fault.log 2>&1; then
+            echo "the floorplan check passed with the planted defect $fault"
+            return 1
+        fi
+        echo "planted defect $fault: $(grep -m1 '^FAIL' build/ci/fault_$fault.log)"
+    done
+}
+
 # BENCH AND MODEL
 launch model /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 for level in hsc_asap7 hsc_sg13g2; do
@@ -31,6 +42,8 @@ done
 for level in hsc_asap7 hsc_sg13g2; do
     launch place_$level placed_level $level
 done
+wait
+launch floorplan_faults planted_faults hsc_asap7
 wait
 
 # SUMMARY
