@@ -35,7 +35,7 @@ planted_faults() {
 # BENCH AND MODEL
 launch model /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 for level in hsc_asap7 hsc_sg13g2; do
-    launch bench_$level signoff run signoff/$level.toml --only lock,design,bench -j $threads --out build/signoff/ci_bench_$level
+    launch bench_$level signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j $threads --out build/signoff/ci_bench_$level
 done
 
 # FLOW THROUGH PLACEMENT
