@@ -15,14 +15,14 @@ Braintree-HSC corrects the amplitude and phase settling of a frequency synthesiz
      - ASAP7
      - 1.000 ns at SS, 0.63 V, 100 C
      - 10 ns
-     - about 45,000
+     - about 33,000
    * - hsc_sg13g2
      - IHP SG13G2
      - 6.024 ns at slow, 1.08 V, 125 C
      - 40 ns
-     - about 30,000
+     - about 48,000
 
-On ASAP7 the block serves a two-channel vector signal generator at 1 GS/s, one instance per channel. On IHP it serves a one-channel frequency-hopping transmitter at 166 MS/s. The top module is ``braintree_hsc``, with the parameter ``TERMS`` (terms per band, 2 to 4). There are no macros or memories. The ports, the ring frames, the registers and the outcome of every pair of requests that meet are given in the interface note (Braintree-HSC interface). This document gives the function, the arithmetic and the implementation plan.
+On ASAP7 the block serves a two-channel vector signal generator at 1 GS/s, one instance per channel. On IHP it serves a one-channel frequency-hopping transmitter at 166 MS/s. The top module is ``braintree_hsc``, with the parameter ``TERMS`` (terms per band, 2 to 4), which is 2. There are no macros or memories. The ports, the ring frames, the registers and the outcome of every pair of requests that meet are given in the interface note (Braintree-HSC interface). This document gives the function, the arithmetic and the implementation plan.
 
 Data flow
 ---------
@@ -183,7 +183,7 @@ The latency from a transferred input to its output is six clocks, within the lim
 Floorplan
 ---------
 
-The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell utilization. It is fixed at RTL freeze from the measured cell area. Until then it is sized from an estimated cell area after the tree and repair, which gives the cores below.
+The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell utilization. It is fixed at RTL freeze from the measured cell area. Until then it is sized from the cell area after the tree and repair, estimated from the first placement at ``TERMS = 2`` (4,580 um2 and 655,000 um2 of placed cells, taps included) plus about 10% for the tree and hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +192,11 @@ The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell ut
      - Estimated cell area
      - Core
    * - hsc_asap7
-     - 6,000 um2
-     - about 111 x 93 um
+     - 5,000 um2
+     - 101.7 x 84.8 um
    * - hsc_sg13g2
-     - 540,000 um2
-     - about 1,055 x 880 um
+     - 710,000 um2
+     - 1,212 x 1,009 um
 
 - The sample path runs along the horizontal centre line, input registers at the west edge, the sum tree left of centre, the correction multiplier right of centre and the output registers at the east edge.
 - Generators sit above and below the sample path, each with its table slice on its outer side, so the table read is local.
@@ -229,6 +229,30 @@ Power grid
 
 TopMetal2 belongs to the chip, and the IHP block draws nothing on it.
 
+The straps are sized from the drop budget. On ASAP7 the chip's budget of 1.6 W/mm2 at 0.7 V is 2.29 uA per um2. A rail serves two rows of 0.27 um, so it carries 1.24 uA per um, and the M1 and M2 followpins in parallel have 27.9 ohm per um. M9 straps 0.8 um wide at a 10.26 um pitch per net (VDD and VSS 5.13 um apart), with M8 straps 0.12 um wide at the same pitch, then give these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+     - Share of 0.7 V
+   * - rail between straps
+     - 0.46
+     - 0.07%
+   * - rail overhang at the core edge, 8 um at most
+     - 1.1
+     - 0.16%
+   * - via stack from M2 to M9 at each crossing
+     - 0.2
+     - 0.03%
+   * - M9 between bumps 50 um apart at the chip level
+     - 3.7
+     - 0.5%
+
+The sum, about 0.8%, leaves more than half of the 2% limit for the chip's own grid. On IHP, TopMetal1 and Metal5 straps are 2.2 um wide at a 37.8 um pitch, over Metal1 followpins 0.44 um wide. A rail at the placed block's activity (0.24 W/mm2 at 1.2 V) carries about 1.5 uA per um over 3.1 ohm per um and drops 0.8 mV between straps. The drop analysis of the placed block reads 2.3% at its worst point, under the 3% limit.
+
+
 Clock tree
 ----------
 
@@ -244,4 +268,4 @@ The generator loop spans four clocks: the partial products and their reduction, 
 Size
 ----
 
-``TERMS`` is a parameter of the top with its default in the RTL. It is set once, after the first synthesis of both levels, to the value whose larger relative miss against the two placed-cell estimates is smallest (runs/, first synthesis).
+``TERMS`` is a parameter of the top with its default in the RTL. It was set once, after the first synthesis of both levels, to the value whose larger relative miss against the planned placed cells (45,000 on ASAP7 and 30,000 on IHP) is smallest. That value is 2 (runs, First synthesis and the choice of TERMS). It still misses both estimates, so the planned sizes above are the first placement's counts: 32,467 cells on hsc_asap7 (33,727 instances with 1,260 taps) and 47,759 on hsc_sg13g2. The design was neither padded nor cut to meet the old figures.
