@@ -74,3 +74,5 @@ Each term costs about 10,100 cells on ASAP7 and 11,800 on IHP (the generator loo
 ``TERMS = 2`` gives the smallest larger miss whatever the repair growth, so it is the value set in the RTL. It still misses both estimates, so the specification's planned sizes are corrected to the measured placed counts once both levels have placed. The function is neither padded nor cut.
 
 The IHP run at ``TERMS = 3`` shows how unevenly ABC buffers a netlist on that kit (48,866 buffers against 7,830 at ``TERMS = 2``). Sizes are therefore compared without buffers.
+
+The first placement at ``TERMS = 2`` (First placement) gave 32,467 placed cells on hsc_asap7 (33,727 instances less 1,260 taps) and 47,759 on hsc_sg13g2, misses of -28% and +59% against the old estimates. The specification's planned sizes are now these counts.

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Timing is at the slow corner with 5% derates and the level's uncertainty, with ideal clocks before the tree. Hold is the worst of the slow and fast corners. Area is placed cell area with taps. A dash means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - both
+     - fc3193a
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,419 and 1,305,345 (TERMS = 3)
+     - First synthesis and the choice of TERMS
+   * - trial placement, TERMS = 3
+     - hsc_asap7
+     - 9778a29
+     - placement
+     - -1,124 ps
+     - -2,059 ns
+     - -2.3 ps
+     - -
+     - -
+     - 6,094
+     - First placement
+   * - trial placement, TERMS = 3
+     - hsc_sg13g2
+     - 9778a29
+     - placement
+     - -1.470 ns
+     - -664.6 ns
+     - +0.088 ns
+     - -
+     - -
+     - 867,142
+     - First placement
+   * - placement, TERMS = 2
+     - hsc_asap7
+     - 6cd6d61
+     - placement
+     - +119.1 ps
+     - 0
+     - +0.26 ps
+     - -
+     - -
+     - 4,579
+     - First placement
+   * - placement, TERMS = 2
+     - hsc_sg13g2
+     - 6cd6d61
+     - placement
+     - +0.062 ns
+     - 0
+     - +0.089 ns
+     - -
+     - -
+     - 655,073
+     - First placement
