@@ -19,3 +19,92 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after placement, and the RTL ties scan_out low"
+
+# CLOCK, RESET AND TEST INPUTS
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+# SCAN PORTS
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+load_ff = 4.0
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hop_*"
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pt_in_*"
+modes = ["shift"]
+input_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["shift"]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -19,3 +19,92 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after placement, and the RTL ties scan_out low"
+
+# CLOCK, RESET AND TEST INPUTS
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+# SCAN PORTS
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+load_ff = 20.0
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "hop_*"
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_pct = [0, 50]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "pt_in_*"
+modes = ["shift"]
+input_pct = [0, 45]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["shift"]
+output_pct = [0, 45]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
