@@ -8,16 +8,22 @@ include flow/$(LEVEL).mk
 BUILD = build/$(LEVEL)
 DESIGN = designs/$(LEVEL).json
 RTL = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(DESIGN))
+# The bench settings in the design file do not reach synthesis, so they are left out of its stamp.
+DESIGN_SETTINGS = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench", None); print(json.dumps(d, sort_keys=True))' $(DESIGN)
 TOOL_ENV = LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(SDC)
 
 OPENROAD_COMMON = flow/open.tcl flow/$(LEVEL).tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-SYNTH_INPUTS = $(DESIGN) $(RTL) flow/synth.tcl flow/$(LEVEL).tcl flow/abc_delay.script flow/clock_gate_$(KIT).v
+SYNTH_INPUTS = $(RTL) flow/synth.tcl flow/$(LEVEL).tcl flow/abc_delay.script flow/clock_gate_$(KIT).v
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/tracks_sg13g2.tcl $(OPENROAD_COMMON)
 SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
 PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
+BACK_COMMON = $(OPENROAD_COMMON) flow/$(LEVEL)_back.tcl
+CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
+GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
+ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/latency.tcl $(BACK_COMMON)
 
-.PHONY: synth floorplan scan pdn place ir place-all early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -26,6 +32,10 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its stage's inputs change, so a stage reruns on content, not dates.
@@ -43,7 +53,7 @@ define run
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),yosys -V)
+	$(call stamp,$@,$(SYNTH_INPUTS),yosys -V; $(DESIGN_SETTINGS))
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),openroad -version)
 $(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
@@ -52,6 +62,12 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
 	$(call stamp,$@,$(PDN_INPUTS),openroad -version)
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),openroad -version)
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$@,$(CTS_INPUTS),openroad -version)
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(GRT_INPUTS),openroad -version)
+$(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),openroad -version)
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -69,6 +85,27 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run,place,openroad -no_init -exit flow/place.tcl)
 
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run,cts,openroad -no_init -exit flow/cts.tcl)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	$(call run,grt,openroad -no_init -exit flow/grt.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/route.stamp
+	$(call run,route,openroad -no_init -exit flow/route.tcl)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk
+	$(call run,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd tech=$(STREAM_TECH) -rd layer_map="$(STREAM_MAP)" -rd gds_files="$(STREAM_GDS)" \
+	  -rd top=braintree_hsc -rd out=$(BUILD)/final.gds.tmp)
+	@mv $(BUILD)/final.gds.tmp $@
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/image.py
+	$(call run,final_image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def \
+	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(ROUTE_IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
+
 $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(call run,image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def \
 	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
@@ -82,6 +119,21 @@ place-%:
 
 place-all:
 	$(MAKE) -j2 $(addprefix place-,$(LEVELS))
+
+gds-%:
+	$(MAKE) gds LEVEL=$*
+
+gds-all:
+	$(MAKE) -j2 $(addprefix gds-,$(LEVELS))
+
+# SIGN-OFF
+# Both levels are built side by side, then judged side by side, each on half of the threads.
+signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+
+signoff: gds-all
+	status=0; $(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	for level in $(LEVELS); do scripts/signoff_checks.sh $$level || status=1; done; exit $$status
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.odb

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/open.tcl
+source $flow_dir/$::env(LEVEL)_back.tcl
+read_db $build/grt.odb
+set ::clock_tree_built 1
+read_constraints
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $build/reports/route_drc.rpt -verbose 1
+global_connect
+write_report route_antennas.txt { check_antennas -verbose }
+
+# The router's patches are dropped by extraction, so the database and the DEF are written first.
+save final
+write_def $build/final.def
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+write_report route_timing.txt {
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
+}
+source $flow_dir/latency.tcl
+write_report route_port_registers.txt { report_port_registers }
+write_report route_summary.txt {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_clock_skew -digits 3
+  report_design_area
+  report_cell_usage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
