@@ -1,0 +1,70 @@
+# Sourced by the sign-off check scripts.
+
+# ARGUMENTS
+# LEVEL [DB] [--fault NAME]; FAULT in the environment works too.
+usage="usage: $0 hsc_asap7|hsc_sg13g2 [DATABASE] [--fault NAME]"
+level=""
+db=""
+fault=${FAULT:-}
+while [ $# -gt 0 ]; do
+    case $1 in
+        --fault) fault=${2:?$usage}; shift 2 ;;
+        -*) echo "$usage" >&2; exit 2 ;;
+        *) if [ -z "$level" ]; then level=$1; elif [ -z "$db" ]; then db=$1; else echo "$usage" >&2; exit 2; fi; shift ;;
+    esac
+done
+case $level in
+    hsc_asap7) kit=asap7; clk_ns=1.000; ring_ns=10 ;;
+    hsc_sg13g2) kit=sg13g2; clk_ns=6.024; ring_ns=40 ;;
+    *) echo "$usage" >&2; exit 2 ;;
+esac
+db=${db:-build/$level/final.odb}
+layout_dir=$(dirname "$db")
+
+# A run with a planted defect keeps its files apart from the real ones.
+work=build/checks/$level/$check_name${fault:+_$fault}
+rm -rf "$work"
+mkdir -p "$work"
+tool_seconds=${CHECK_TIMEOUT:-1500}
+
+# ITEMS
+passed=0
+failed=0
+item() {
+    local status=$1
+    shift
+    printf '%-4s %s\n' "$status" "$*"
+    case $status in
+        pass) passed=$((passed + 1)) ;;
+        FAIL) failed=$((failed + 1)) ;;
+    esac
+}
+
+# Copies a tool's pass and FAIL lines into the items.
+items_from() {
+    local status text
+    while read -r status text; do
+        case $status in
+            pass|FAIL) item "$status" "$text" ;;
+        esac
+    done < <(grep -E '^(pass|FAIL) ' "$1")
+}
+
+# Runs a tool with a time limit, its output in a log; a non-zero exit is a failed item.
+run_tool() {
+    local what=$1 log=$2
+    shift 2
+    local code=0
+    timeout "$tool_seconds" "$@" > "$log" 2>&1 || code=$?
+    if [ $code != 0 ]; then
+        [ $code = 124 ] && code="timed out after $tool_seconds s" || code="exit $code"
+        item FAIL "$what failed ($code), see $log: $(grep -m1 -iE 'error|fatal' "$log")"
+        return 1
+    fi
+}
+
+finish() {
+    echo "$check_name $level${fault:+ with planted defect $fault}: $passed passed, $failed failed"
+    [ $failed = 0 ] && [ $passed -gt 0 ]
+    exit
+}
