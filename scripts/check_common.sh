@@ -50,17 +50,32 @@ items_from() {
     done < <(grep -E '^(pass|FAIL) ' "$1")
 }
 
-# Runs a tool with a time limit, its output in a log; a non-zero exit is a failed item.
+# Runs a tool with a time limit, its output in LOG and its exit code in LOG.rc.
+start_tool() {
+    local log=$1
+    shift
+    rm -f "$log.rc"
+    timeout "$tool_seconds" "$@" > "$log" 2>&1
+    echo $? > "$log.rc"
+}
+
+# A tool that did not exit with 0 is a failed item.
+tool_ended() {
+    local what=$1 log=$2 code
+    code=$(cat "$log.rc" 2>/dev/null || echo missing)
+    [ "$code" = 0 ] && return 0
+    case $code in
+        124) code="timed out after $tool_seconds s" ;;
+        missing) code="no exit code" ;;
+        *) code="exit $code" ;;
+    esac
+    item FAIL "$what failed ($code), see $log: $(grep -m1 -iE 'error|fatal' "$log")"
+    return 1
+}
+
 run_tool() {
-    local what=$1 log=$2
-    shift 2
-    local code=0
-    timeout "$tool_seconds" "$@" > "$log" 2>&1 || code=$?
-    if [ $code != 0 ]; then
-        [ $code = 124 ] && code="timed out after $tool_seconds s" || code="exit $code"
-        item FAIL "$what failed ($code), see $log: $(grep -m1 -iE 'error|fatal' "$log")"
-        return 1
-    fi
+    start_tool "$2" "${@:3}"
+    tool_ended "$1" "$2"
 }
 
 finish() {

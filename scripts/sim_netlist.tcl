@@ -143,7 +143,8 @@ foreach problem $problems { puts $listing "broken $problem" }
 close $listing
 
 # PLANTED DEFECTS
-# Each one must make the shift simulation fail; the trace above has already fixed what is expected.
+# skip_flop and crossed_chains must fail the shift simulation, whose expectations the trace above has
+# already fixed, and open_ready must fail the reset simulation.
 proc chain_flops {index} {
   foreach chain $::chains {
     if {[lindex $chain 0] == $index} { return [lindex $chain 1] }
@@ -172,6 +173,22 @@ switch -- $fault {
     $second disconnect
     $first connect $second_net
     $second connect $first_net
+  }
+  open_ready {
+    # The register behind hop_ready loses its D input, as if its reset logic were missing.
+    set net [[$block findBTerm hop_ready] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { error "hop_ready has no driving register" }
+      if {[dict get $kind [[$driver getMaster] getName]] in {scan_flop flop}} break
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+    [$driver findITerm D] disconnect
   }
   default { error "unknown fault $fault" }
 }
