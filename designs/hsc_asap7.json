@@ -22,7 +22,8 @@
       "+test=decay +ring_period_ns=10",
       "+test=ring +seed=2 +ring_period_ns=10",
       "+test=resets +seed=3 +ring_period_ns=10",
-      "+test=passthrough +seed=4 +ring_period_ns=10"
+      "+test=passthrough +seed=4 +ring_period_ns=10",
+      "+test=index +ring_period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",

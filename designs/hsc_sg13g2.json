@@ -22,7 +22,8 @@
       "+test=decay +ring_period_ns=40",
       "+test=ring +seed=2 +ring_period_ns=40",
       "+test=resets +seed=3 +ring_period_ns=40",
-      "+test=passthrough +seed=4 +ring_period_ns=40"
+      "+test=passthrough +seed=4 +ring_period_ns=40",
+      "+test=index +ring_period_ns=40"
     ]
   },
   "spec": "doc/specification.rst",

@@ -162,6 +162,7 @@ module braintree_hsc_tb;
   bit [119:0] change_entries [4];
   longint change_close_edge = 0;
   snapshot_t history [4096];
+  snapshot_t history_unjudged [4096];
   longint history_edge [4096];
   int stage_forks = 0;
   int output_count = 0;
@@ -360,6 +361,7 @@ module braintree_hsc_tb;
 
     // History of the status fields as they stand at this edge
     history[edge_count % 4096] = candidates[0].snapshot();
+    history_unjudged[edge_count % 4096] = candidates[0].snapshot_unjudged();
     history_edge[edge_count % 4096] = edge_count;
 
     // Fork at a staging copy while a table change may or may not have landed
@@ -881,6 +883,7 @@ module braintree_hsc_tb;
       "workload", "bubbles", "saturation": test_vectors(case_name, test_name == "workload");
       "decay": test_decay();
       "hops": test_hops();
+      "index": test_index();
       "ring": test_ring();
       "resets": test_resets();
       "passthrough": test_passthrough();

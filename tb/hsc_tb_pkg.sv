@@ -325,6 +325,21 @@ package hsc_tb_pkg;
       return s;
     endfunction
 
+    // The same fields without the descriptor judged at the last edge. The DUT counts that descriptor one
+    // edge later, so a status read served at the next edge may leave it for the read after.
+    function snapshot_t snapshot_unjudged();
+      snapshot_t s;
+      s = snapshot();
+      if (judged && accepted) begin
+        s.held--;
+      end else if (judged) begin
+        s.rejected_total--;
+        s.rejected_count = s.rejected_total - rejected_base > 255 ? 255 : s.rejected_total - rejected_base;
+        s.rejected = s.rejected_total != rejected_base;
+      end
+      return s;
+    endfunction
+
     // A status read captured the sample fields as they stood in snapshot s.
     function void status_cleared(snapshot_t s);
       if (s.rejected_total > rejected_base)

@@ -235,14 +235,20 @@
     // Sample fields
     found = 0;
     for (longint e = edge_low; e <= edge_high && !found; e++) begin
-      snapshot_t s;
+      snapshot_t views [2];
       if (e < 0 || history_edge[e % 4096] != e)
         continue;
-      s = history[e % 4096];
-      if (status[55:32] == s.index && status[28:27] == s.held && status[25:24] == s.band && status[26] == s.band_active
-          && status[0] == s.rejected && status[15:8] == s.rejected_count && status[1] == s.sample_reset) begin
-        found = 1;
-        match = s;
+      views[0] = history[e % 4096];
+      views[1] = history_unjudged[e % 4096];
+      foreach (views[v]) begin
+        snapshot_t s;
+        s = views[v];
+        if (!found && status[55:32] == s.index && status[28:27] == s.held && status[25:24] == s.band
+            && status[26] == s.band_active && status[0] == s.rejected && status[15:8] == s.rejected_count
+            && status[1] == s.sample_reset) begin
+          found = 1;
+          match = s;
+        end
       end
     end
     if (!found) begin

@@ -410,6 +410,26 @@
         fail("a fourth descriptor transferred while three were held");
     end
 
+    // Spacing from a descriptor that entered as the third held
+    // Its start has bit 5 set, so start + 32 carries out of bit 5 and the stored bound differs from the start there.
+    for (int round = 0; round < 6; round++) begin
+      int unsigned third;
+      int spacing;
+      wait_hops_done();
+      third = (((candidates[0].index + 200) & ~32'h3f) | 32'h20 | random.range(0, 31)) & INDEX_MASK;
+      spacing = round < 3 ? 32 : random.range(33, 63);
+      first = hop_results.size();
+      submit(round % 4, ABSOLUTE, third - 64, 0);
+      submit((round + 1) % 4, AFTER_LAST, 32, 0);
+      submit((round + 2) % 4, AFTER_LAST, 32, 0);
+      submit((round + 3) % 4, AFTER_LAST, 31, 0);
+      submit(round % 4, AFTER_LAST, spacing, 0);
+      wait_hops_done();
+      expect_results(first, '{1, 1, 1, 0, 1}, $sformatf("spacing %0d from a third descriptor at %0d", spacing, third));
+      if (hop_results.size() == first + 5 && hop_results[first + 2].start != third)
+        fail($sformatf("third descriptor at %0d, expected %0d", hop_results[first + 2].start, third));
+    end
+
     // Modular lead and spacing
     first = hop_results.size();
     submit(1, BEHIND, 1, 0);
@@ -494,6 +514,21 @@
     ring_fetch(second_read, fetch_retries);
     if (first_read !== second_read || first_read !== table_expect[4])
       fail("a second FETCH returned other data");
+
+    // WRITE and COMMIT leave the read buffer alone
+    // Only a status READ adds to the sample side's response (the ring fields), so the buffer is loaded with a
+    // status word that has a ring field set. A WRITE or COMMIT that reloaded the buffer would then show.
+    frame = make_frame("command 5", 8'h51, 2);
+    frame.expect_taken = MUST_NOT;
+    ring_send(frame);
+    read_status(first_read);
+    if (first_read[2] !== 1'b1 || first_read[23:16] == 0)
+      fail("the status word does not show the frame not taken");
+    ring_write(0, shadow_expect[0]);
+    ring_commit(3);
+    ring_fetch(second_read, fetch_retries);
+    if (second_read !== first_read)
+      fail($sformatf("FETCH after WRITE and COMMIT returned %030h, the READ returned %030h", second_read, first_read));
 
     // Frames for other nodes, back to back
     frames.delete();
@@ -908,6 +943,55 @@
     test_mode = 1'b0;
     clocks(4);
     read_status(status);
+  endtask
+
+  // RUN index
+  // The index and its precomputed bounds carry into bit 20 only after 2^20 samples, so this run streams at
+  // full rate for that long and raises the watchdog to match.
+  task automatic test_index();
+    bit [119:0] entries [16];
+    bit [119:0] status;
+    int unsigned boundary;
+    int first;
+
+    boundary = 1 << 20;
+    watchdog_edges = boundary + 200000;
+    pt_percent = 20;
+    random_table(entries);
+    load_table(entries);
+
+    // Full-rate stream to just below the boundary
+    stream_percent = 100;
+    submit(3, LEAD, 40, 0);
+    wait_hops_done();
+    clocks(boundary - 4000 - candidates[0].index);
+    read_status(status);
+    if (status[55:32] < boundary - 4000)
+      fail($sformatf("status index %0d before the boundary", status[55:32]));
+    while (candidates[0].index < boundary - 24)
+      clocks(1);
+
+    // Lead 31 and 32 with starts just past the boundary
+    first = hop_results.size();
+    submit(0, LEAD, 31, 0);
+    submit(1, LEAD, 32, 0);
+    wait_hops_done();
+    expect_results(first, '{0, 1}, "lead 31 then 32 across 2^20");
+    if (hop_results.size() == first + 2 && hop_results[first + 1].start < boundary)
+      fail($sformatf("the accepted start %0d lies below 2^20", hop_results[first + 1].start));
+
+    // Every band, then lead 31 and 32 again, above the boundary
+    first = hop_results.size();
+    for (int band = 0; band < 4; band++)
+      submit((band + 2) % 4, LEAD, 32 + random.range(0, 8), 45);
+    submit(1, LEAD, 31, 45);
+    submit(2, LEAD, 32, 0);
+    wait_hops_done();
+    expect_results(first, '{1, 1, 1, 1, 0, 1}, "hops above 2^20");
+    clocks(100);
+    read_status(status);
+    if (status[55:32] <= boundary)
+      fail($sformatf("status index %0d, expected above 2^20", status[55:32]));
   endtask
 
   // RUN passthrough
