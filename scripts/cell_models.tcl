@@ -1,5 +1,6 @@
-# Writes zero-delay Verilog models of a level's cells from the functions in its slow Liberty views.
-# Run in yosys -c with LEVEL and OUT set. Clock gates have no function there and come from clock_gate_models.v.
 source [file dirname [info script]]/../flow/$::env(LEVEL).tcl
+
+# Cells without a Liberty function are skipped. Of those in use, only the clock gates lack one, and their
+# models are in clock_gate_models.v.
 foreach lib $slow_libs { yosys read_liberty -ignore_miss_func $lib }
 yosys write_verilog -noattr $::env(OUT)/cells.v

@@ -1,5 +1,3 @@
-# Sourced by the sign-off check scripts.
-
 # ARGUMENTS
 # LEVEL [DB] [--fault NAME]; FAULT in the environment works too.
 usage="usage: $0 hsc_asap7|hsc_sg13g2 [DATABASE] [--fault NAME]"
@@ -18,8 +16,12 @@ case $level in
     hsc_sg13g2) kit=sg13g2; clk_ns=6.024; ring_ns=40 ;;
     *) echo "$usage" >&2; exit 2 ;;
 esac
-db=${db:-build/$level/final.odb}
-layout_dir=$(dirname "$db")
+# A database named from elsewhere is found from the caller's folder.
+case $db in
+    "") db=build/$level/final.odb ;;
+    /*) ;;
+    *) [ -e "$caller/$db" ] && db=$caller/$db ;;
+esac
 
 # A run with a planted defect keeps its files apart from the real ones.
 work=build/checks/$level/$check_name${fault:+_$fault}

@@ -1,4 +1,4 @@
-// Clock gate models for netlist simulation, since read_liberty leaves the kits' clock gates out.
+// Clock gate models, which read_liberty does not write.
 
 // ASAP7
 `define ASAP7_CLOCK_GATE(name) \

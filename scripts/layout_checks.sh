@@ -1,5 +1,6 @@
 #!/bin/bash
 set -u
+caller=$PWD
 cd "$(dirname "$0")/.."
 check_name=layout_checks
 source scripts/check_common.sh

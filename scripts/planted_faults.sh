@@ -1,9 +1,14 @@
 #!/bin/bash
 set -u
-cd "$(dirname "$0")/.."
 usage="usage: $0 hsc_asap7|hsc_sg13g2 [DATABASE]"
 level=${1:?$usage}
-db=${2:-build/$level/final.odb}
+db=${2:-}
+case $db in
+    ""|/*) ;;
+    *) db=$PWD/$db ;;
+esac
+cd "$(dirname "$0")/.."
+db=${db:-build/$level/final.odb}
 logs=build/checks/$level/faults
 rm -rf $logs
 mkdir -p $logs

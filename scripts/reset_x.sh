@@ -1,5 +1,6 @@
 #!/bin/bash
 set -u
+caller=$PWD
 cd "$(dirname "$0")/.."
 check_name=reset_x
 source scripts/check_common.sh

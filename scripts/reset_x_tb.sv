@@ -1,4 +1,4 @@
-// Applies both resets at their minimum length to a netlist whose flip-flops start unknown, and checks the outputs for X and Z.
+// Reset test of a layout netlist whose flip-flops start unknown.
 `timescale 1ns / 1ps
 
 module reset_x_tb;

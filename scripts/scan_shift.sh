@@ -1,5 +1,6 @@
 #!/bin/bash
 set -u
+caller=$PWD
 cd "$(dirname "$0")/.."
 check_name=scan_shift
 source scripts/check_common.sh

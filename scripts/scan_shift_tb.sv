@@ -1,4 +1,4 @@
-// Shifts a pattern through every scan chain of the netlist and checks it at scan_out after exactly the chain length.
+// Scan shift test of a layout netlist.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
