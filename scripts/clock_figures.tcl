@@ -97,7 +97,8 @@ if {$::env(LAYOUT)} {
 }
 
 # CONSTRAINTS
-# set_max_transition is wrapped while the SDC is read, to record the clock-path limits it sets.
+# set_max_transition is wrapped while the SDC is read, to record the clock-path limits it sets. A later
+# limit on the same clock and transitions replaces the earlier one, as in the timer.
 set clock_path_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
@@ -105,7 +106,7 @@ proc set_max_transition {args} {
     set positional [lsearch -all -inline -not -glob $args -*]
     set transitions [expr {"-rise" in $args ? "rise" : "-fall" in $args ? "fall" : "both"}]
     foreach clock [lindex $positional 1] {
-      lappend ::clock_path_limits [list [get_name $clock] [lindex $positional 0] $transitions]
+      dict set ::clock_path_limits [list [get_name $clock] $transitions] [lindex $positional 0]
     }
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
@@ -202,11 +203,11 @@ if {$::env(TREES)} {
 
 # CLOCK-PATH SLEW
 if {$::env(SLEW)} {
-  if {![llength $clock_path_limits]} {
+  if {![dict size $clock_path_limits]} {
     item n/a "clock-path slew in mode $mode: its SDC sets no set_max_transition -clock_path"
   }
-  foreach limit $clock_path_limits {
-    lassign $limit clock value transitions
+  dict for {key value} $clock_path_limits {
+    lassign $key clock transitions
     set property [dict get {both slew_max rise slew_max_rise fall slew_max_fall} $transitions]
     set pins 0
     set over {}
