@@ -42,14 +42,15 @@ item() {
     esac
 }
 
-# Copies a tool's pass and FAIL lines into the items.
+# Copies a tool's items into these, and its other result lines as they stand.
 items_from() {
     local status text
     while read -r status text; do
         case $status in
             pass|FAIL) item "$status" "$text" ;;
+            *) printf '%-4s %s\n' "$status" "$text" ;;
         esac
-    done < <(grep -E '^(pass|FAIL) ' "$1")
+    done < <(grep -E '^(pass|FAIL|n/a|figure|note) ' "$1")
 }
 
 # Runs a tool with a time limit, its output in LOG and its exit code in LOG.rc.

@@ -39,7 +39,6 @@ for mode in func shift; do
         log=$work/${mode}_$corner.log
         tool_ended "timing session $mode at $corner" $log
         items_from $log
-        grep -E '^n/a ' $log
         grep -qE '^(pass|FAIL|n/a) .*clock-path slew' $log || item FAIL "clock-path slew in $mode at $corner: no result, see $log"
     done
 done

@@ -30,7 +30,6 @@ wait
 for corner in slow fast typical; do
     tool_ended "timing session at $corner" $work/$corner.log
     items_from $work/$corner.log
-    grep -E '^(n/a|figure) ' $work/$corner.log
     if [ $(grep -c '^figure clock tree\|^FAIL clock tree' $work/$corner.log) != 2 ]; then
         item FAIL "clock trees at $corner: not both clocks were measured, see $work/$corner.log"
     fi
