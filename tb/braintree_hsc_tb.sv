@@ -847,6 +847,23 @@ module braintree_hsc_tb;
   assert property (ring_data_quiet)
   else fail("ring_out_data nonzero between frames");
 
+  // The flow's constraints give scan_en and test_mode a multicycle of the shift period (at most ten sample
+  // clocks), so each value must be held for longer than that before it changes again.
+  localparam int MODE_HOLD_EDGES = 12;
+  int mode_age = MODE_HOLD_EDGES;
+  logic [1:0] mode_last = 2'b00;
+
+  always @(posedge clk) begin
+    if ({scan_en, test_mode} != mode_last) begin
+      if (mode_age < MODE_HOLD_EDGES)
+        fail($sformatf("scan_en and test_mode changed after %0d edges, under the %0d of the multicycle", mode_age, MODE_HOLD_EDGES));
+      mode_age = 0;
+      mode_last = {scan_en, test_mode};
+    end else if (mode_age < MODE_HOLD_EDGES) begin
+      mode_age = mode_age + 1;
+    end
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (edge_count > watchdog_edges) begin

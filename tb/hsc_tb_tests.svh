@@ -932,7 +932,7 @@
 
     // Test mode bypasses the synchronizers
     test_mode = 1'b1;
-    clocks(4);
+    clocks(MODE_HOLD_EDGES);
     ready_fall_delay_high = -1;
     ready_rise_delay_high = -1;
     reset_pulse(1);
@@ -941,7 +941,7 @@
       fail($sformatf("with test_mode the ready outputs followed rst_n after %0d and %0d edges", ready_fall_delay_high,
                      ready_rise_delay_high));
     test_mode = 1'b0;
-    clocks(4);
+    clocks(MODE_HOLD_EDGES);
     read_status(status);
   endtask
 
