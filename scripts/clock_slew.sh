@@ -11,7 +11,11 @@ case $fault in
     ""|clock_slew) ;;
     *) item FAIL "unknown fault $fault"; finish ;;
 esac
-limits=$(grep -l -E '^[^#]*set_max_transition.*-clock_path' constraints/*.sdc)
+if ! ls constraints/*.sdc > /dev/null 2>&1; then
+    item FAIL "clock-path slew: no constraints/*.sdc to read"
+    finish
+fi
+limits=$(grep -l -E '^[^#]*set_max_transition.*-clock_path' constraints/*.sdc | tr '\n' ' ')
 if [ -z "$limits" ] && [ -z "$fault" ]; then
     echo "n/a  clock-path slew: no constraints/*.sdc sets set_max_transition -clock_path"
     echo "$check_name $level: not applicable, 0 passed, 0 failed"
