@@ -22,8 +22,9 @@ BACK_COMMON = $(OPENROAD_COMMON) flow/$(LEVEL)_back.tcl
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
 GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/latency.tcl $(BACK_COMMON)
+ECO_INPUTS = $(BUILD)/route.odb flow/eco.tcl flow/latency.tcl $(BACK_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts grt route gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -34,7 +35,8 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 # CONTENT STAMPS
@@ -68,6 +70,8 @@ $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$@,$(GRT_INPUTS),openroad -version)
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS),openroad -version)
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$(ECO_INPUTS),openroad -version)
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -91,16 +95,19 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	$(call run,grt,openroad -no_init -exit flow/grt.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/route.stamp
+$(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,route,openroad -no_init -exit flow/route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco.stamp
+	$(call run,eco,openroad -no_init -exit flow/eco.tcl)
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk
 	$(call run,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd tech=$(STREAM_TECH) -rd layer_map="$(STREAM_MAP)" -rd gds_files="$(STREAM_GDS)" \
-	  -rd top=braintree_hsc -rd out=$(BUILD)/final.gds.tmp)
-	@mv $(BUILD)/final.gds.tmp $@
+	  -rd top=braintree_hsc -rd out=$(BUILD)/final.tmp.gds)
+	@mv $(BUILD)/final.tmp.gds $@
 
 $(BUILD)/final.png: $(BUILD)/final.def flow/image.py
 	$(call run,final_image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def \

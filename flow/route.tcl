@@ -13,20 +13,18 @@ check_placement -verbose
 check_supply_pins
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 global_connect
 write_report route_antennas.txt { check_antennas -verbose }
 
-# The router's patches are dropped by extraction, so the database and the DEF are written first.
-save final
-write_def $build/final.def
+# Extraction drops the router's patches, so the database is written first.
+save route
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+write_spef $build/route.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
 write_report route_timing.txt {
   report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 3

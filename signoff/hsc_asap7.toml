@@ -108,3 +108,39 @@ modes = ["shift"]
 output_pct = [0, 45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flip-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+to = ["u_ring_target.u_request_sync.meta"]
+reason = "four-phase request level from the ring side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_target.acknowledge"]
+to = ["u_ring_node.u_acknowledge_sync.meta"]
+reason = "four-phase acknowledge level from the sample side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_op", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held from the rise of the request until the acknowledge returns, and sampled on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_target.response_data"]
+reason = "held until the ring side has seen the acknowledge, and sampled once the acknowledge is synchronized"

@@ -1,0 +1,95 @@
+source [file dirname [info script]]/open.tcl
+source $flow_dir/$::env(LEVEL)_back.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+source $rc_script
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
+# Setup margin over the extracted slack, in each kit's time unit
+set eco_setup_margin [dict get {asap7 5 sg13g2 0.05} $kit]
+
+proc cell_states {} {
+  set states {}
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+write_report eco_before.txt {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+detailed_placement
+check_placement -verbose
+
+# REROUTE WHAT CHANGED
+# Wires of every net on a new, resized or moved cell are removed, so that the router connects them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Detailed routing can break antenna rules that held at global route, so diodes are added and routed until none is left.
+if {$antenna_diode ne ""} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -iterations 5
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+write_report eco_antennas.txt { check_antennas -verbose }
+
+# Extraction drops the router's patches, so the database and the DEF are written first.
+save final
+write_def $build/final.def
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+write_report final_timing.txt {
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
+}
+source $flow_dir/latency.tcl
+write_report final_port_registers.txt { report_port_registers }
+write_report final_summary.txt {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_clock_skew -digits 3
+  report_design_area
+  report_cell_usage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
