@@ -66,8 +66,8 @@ Second review
    * - SR-1
      - In sign-off mode ``shift``, holding ``scan_en`` at 1 by case analysis also holds every clock gate's test enable, so about 3,000 of 4,300 flip-flops have no clock and their shift paths are never timed on the final parasitics.
      - high
-     - The shift mode file must leave the clock gates' test enables free and hold only the scan multiplexers' selects; sign-off then fails any scan flip-flop without a clock in that mode. Not built yet: the shift mode is built with the chains.
-     - sign-off timing in mode ``shift`` (pending until the chains are stitched)
+     - Every flip-flop behind a gate must have a clock and a timed scan-input check in mode ``shift``, at every corner. The sign-off timer passes the clock through a gate whose test enable is held, and its ``constrained`` check fails any register without a clock, so the shift mode file holds ``scan_en`` at the port as before. The flow's constraints leave the pin free, so shift hold between gated groups is repaired.
+     - sign-off ``constrained`` and ``slack`` in mode ``shift`` at all three corners: passed on the routed hsc_sg13g2 (runs, First full sign-off of hsc_sg13g2); hsc_asap7 not yet routed
    * - SR-2
      - The terms advanced only on transferred samples, but the synthesizer settles in real time and the DAC path cannot stall. After a 500-clock gap with R = 0.998 per four samples, the applied term was 28% too large.
      - high
