@@ -22,7 +22,8 @@ BACK_COMMON = $(OPENROAD_COMMON) flow/$(LEVEL)_back.tcl
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
 GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/latency.tcl $(BACK_COMMON)
-ECO_INPUTS = $(BUILD)/route.odb flow/eco.tcl flow/latency.tcl $(BACK_COMMON)
+RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
+ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/latency.tcl $(BACK_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts grt route eco gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
@@ -70,7 +71,9 @@ $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$@,$(GRT_INPUTS),openroad -version)
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS),openroad -version)
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/rcx.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$(RCX_INPUTS),openroad -version)
+$(BUILD)/eco.stamp: $(BUILD)/route_slow.spef FORCE
 	$(call stamp,$@,$(ECO_INPUTS),openroad -version)
 
 # STAGES
@@ -97,6 +100,9 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,route,openroad -no_init -exit flow/route.tcl)
+
+$(BUILD)/route_slow.spef: $(BUILD)/rcx.stamp
+	$(call run,rcx,openroad -no_init -exit flow/rcx.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/eco.stamp
 	$(call run,eco,openroad -no_init -exit flow/eco.tcl)

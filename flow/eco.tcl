@@ -7,9 +7,9 @@ source $rc_script
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build/route_$corner.spef }
 # Setup margin over the extracted slack, in each kit's time unit
-set eco_setup_margin [dict get {asap7 5 sg13g2 0.05} $kit]
+set eco_setup_margin [dict get {asap7 5 sg13g2 0.08} $kit]
 
 proc cell_states {} {
   set states {}
@@ -74,10 +74,17 @@ save final
 write_def $build/final.def
 
 # EXTRACTED TIMING
+set corner_scale [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.88}} $kit]
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+set applied 1.0
+dict for {corner scale} $corner_scale {
+  set factor [expr {$scale / $applied}]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  set applied $scale
+  write_spef $build/final_$corner.spef
+  read_spef -corner $corner $build/final_$corner.spef
+}
 write_report final_timing.txt {
   report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
