@@ -8,32 +8,37 @@ The picture is the placed `hsc_asap7` block (101.7 x 84.8 um core), with the M8 
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model, the constraints and the flow through placement are complete on both levels. Clock tree, routing, GDS and the full sign-off run are the open work (see Open items).
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are complete on both levels, and CI runs them. The IHP level has been routed, streamed and put through the whole `signoff run` once. There, 26 checks passed and antenna, setup and record failed. An ECO stage then cleared the antennas and the setup miss on the routed database, and a second full run was still going when these figures were taken. The ASAP7 level has its clock tree and global route, but detailed routing has not converged yet (22 router markers left), so it has no GDS or sign-off run.
 
-Figures below come from commit 63aae9c unless the row names another run.
+Figures below come from commit 281d403 unless the row names another run. Run records are in `runs/`.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Bench runs passing | all | 8 of 8 | 8 of 8 | `signoff run --only lock,design,bench` at dcf1506 |
+| Bench runs passing | all | 9 of 9 | 9 of 9 | `signoff run --only design,bench` at 20fd512 |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
-| Latency | at most 8 clocks | 6 | 6 | same, run `workload` |
-| Line and branch coverage | 90% | pass | not run | `--only coverage,mutants` at dcf1506 |
-| Mutants caught | 26 of 30 and 14 of 20 | pass, 3 survivors | not run | same |
-| Placed setup WNS, slow corner | -50 ps / -0.30 ns at placement | +119.1 ps | +0.062 ns | First placement |
-| Placed hold, before the tree | | +0.26 ps | +0.089 ns | First placement |
-| Placed utilization (final target 58%) | | 53% | 54% | First placement |
-| Scan flip-flops, chains | all, 8 | 3,680 of 3,680, 8 | 3,680 of 3,680, 8 | floorplan check |
-| SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0%, 68% at placement | one Vt | First placement |
-| Setup and hold in every mode, slow and fast corners | met | open | open | |
-| Static IR drop | 2% / 3% | about 1.0% scaled to the budget (estimate) | 2.3% at default activity (estimate) | First placement |
-| DRC, LVS, antennas | clean | open | open | |
+| Latency | at most 8 clocks | 6 | 6 | same |
+| Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | full sign-off of hsc_sg13g2; CI on both |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
+| Setup slack, func, slow corner | at least 0 | +7.0 ps at global route | -0.483 ns in the first sign-off; +0.021 ns after the ECO (flow's own extraction) | First full sign-off of hsc_sg13g2 |
+| Hold slack, worst corner | at least 0 | +6.6 ps at global route | +0.043 ns | same |
+| Setup and hold, mode shift | at least 0 | open | +16.5 ns, +0.043 ns | same |
+| Clock-pin slew at typical | 60 ps / 150 ps | open | 101 ps | same |
+| Utilization after the tree | 58% | 56% | 58.7% (over) | same; First placement |
+| Scan flip-flops, chains | all, 8 | 3,680 of 3,680, 8 | 3,680 of 3,680, 8 | floorplan check; scan shift simulation |
+| SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 66.7% after the tree | one Vt | own layout check on the tree database |
+| Static IR drop | 2% / 3% | open (about 1.0% at placement, estimate) | 0.14% | First full sign-off of hsc_sg13g2 |
+| DRC, LVS | clean | open | clean (main and extra rules) | same |
+| Antennas | clean | no rules in the kit | 16 nets in the first run; 0 after the ECO | same |
+| Placed cells | planned 33,000 / 48,000 | 32,467 at placement | 49,462 after routing | First placement; First full sign-off |
 
 ## Open items
 
-- Clock tree, routing, fill and GDS on both levels, then the full `signoff run` in modes `func` and `shift`.
-- The pass-through banks are not yet held to the north and south edges by placement regions.
-- The project's own scripts (scan shift simulation, four-state reset simulation, layout measurements, Vt mix, TopMetal2 check).
-- Hold repair after the tree, and leakage recovery on ASAP7 with timing held.
+- hsc_asap7: detailed routing has not converged (22 markers after nine iterations, each now over half an hour), so there is no GDS and no full sign-off run. The cause has not been diagnosed yet. The M2-to-M9 supply via stacks and the tree's non-default rules crowding M3 to M7 are the first suspects.
+- hsc_sg13g2: the second full sign-off after the ECO was not finished when this was written. `runs/signoff.csv` has no recorded row yet (`signoff/pending`).
+- hsc_sg13g2 utilization after the tree is 58.7%, over the 58% target. The outline must grow by about 1.2% at RTL freeze.
+- The pass-through banks are not held to the north and south edges by placement regions, as the floorplan intends.
+- RTL freeze is not declared, and leakage recovery on ASAP7 has not been run (its Vt mix already meets the bounds without SLVT).
+- `signoff/pending` lists each sign-off miss, and the project's own checks are `scripts/signoff_checks.sh LEVEL`.
 
 ## Using it
 
@@ -46,6 +51,8 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 | `make place-all` | both levels side by side |
 | `make early LEVEL=...` | early sign-off on the placed database |
 | `make check-floorplan LEVEL=...` | outline, utilization, pin sides, layers, scan flip-flops and chains |
+| `make signoff` | both levels to GDS, then the full `signoff run` and `scripts/signoff_checks.sh` on each (hours) |
+| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, TopMetal2 on IHP, clock-path slew |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 Stages rerun when the content of their inputs changes. The thread count is `THREADS` (default 4).
