@@ -6,10 +6,13 @@ set hold_margin 8
 
 # ROUTING
 set route_layer_adjustments {{M2 0.25} {M3 0.25} {M4 0.25} {M5 0.25} {M6 0.25} {M7 0.25}}
-set route_bottom_layer M2
-set route_top_layer M7
 set antenna_diode ""
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill comes in every Vt, so that each gap can take the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set rcx_rules $platform/rcx_patterns.rules
 

@@ -8,8 +8,6 @@ set hold_margin 0.04
 # ROUTING
 # Metal2 carries the pin access and crowds first, so it gets the largest reduction.
 set route_layer_adjustments {{Metal2 0.65} {Metal3 0.5} {Metal4 0.15} {Metal5 0.15}}
-set route_bottom_layer Metal2
-set route_top_layer Metal5
 set antenna_diode sg13g2_antennanp
 # Decap cells break M1.b beside some cells, so only plain fill is used.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
