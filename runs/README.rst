@@ -72,3 +72,37 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - -
      - 655,073
      - First placement
+   * - clock tree and global route
+     - hsc_asap7
+     - 51169c9
+     - global route, detailed route not converged
+     - +7.0 ps
+     - 0
+     - +6.6 ps
+     - none after the extra iterations
+     - 22 router markers after nine iterations
+     - 4,811
+     - README, Open items
+   * - first full sign-off
+     - hsc_sg13g2
+     - 51169c9, configuration ac5f5b7
+     - sign-off
+     - -0.483 ns
+     - -2.528 ns
+     - +0.043 ns
+     - none
+     - 0 (16 antenna nets)
+     - 718,392
+     - First full sign-off of hsc_sg13g2
+   * - ECO on the routed database
+     - hsc_sg13g2
+     - 0bde799
+     - ECO, detailed route, antenna repair
+     - +0.021 ns (flow's extraction)
+     - 0
+     - +0.042 ns
+     - none
+     - 0 router markers, 0 antenna nets
+     - -
+     - First full sign-off of hsc_sg13g2
+

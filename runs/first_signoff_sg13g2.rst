@@ -45,3 +45,16 @@ Figures from this run:
      - 0, 0
 
 The utilization after the tree and repair is 58.7%, over the 58% target, so the outline must grow by about 1.2% at RTL freeze.
+
+After the run, the ECO stage (``flow/eco.tcl``, commit 0bde799) read the routed database with parasitics extracted at the slow and fast corners as sign-off scales them. Its starting slack then equalled sign-off's (-0.483 ns). It repaired setup on those parasitics, added antenna diodes and routed the changes. Its own report after the stage:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max 0.021
+   worst slack min 0.042
+   tns max 0.000
+
+A second full sign-off run on the ECO's database was started and had not finished when this record was written.
+
