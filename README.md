@@ -2,9 +2,9 @@
 
 Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each synthesizer hop it multiplies every complex baseband sample by one plus a sum of complex damped exponentials, whose parameters calibration writes over a register ring. One SystemVerilog RTL is hardened as two flat, logic-only blocks: `hsc_asap7` (ASAP7, 1.0 GHz) and `hsc_sg13g2` (IHP SG13G2, 166 MHz).
 
-![hsc_asap7 placed](runs/pictures/hsc_asap7_place.png)
+![hsc_sg13g2 routed](runs/pictures/hsc_sg13g2_routed.png)
 
-The picture is the placed `hsc_asap7` block (101.7 x 84.8 um core), with the M8 and M9 straps.
+The picture is the routed `hsc_sg13g2` block after its ECO (1,212 x 1,009 um core). The placed `hsc_asap7` block is in `runs/pictures/hsc_asap7_place.png`.
 
 ## Status
 
