@@ -105,4 +105,26 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers, 0 antenna nets
      - -
      - First full sign-off of hsc_sg13g2
+   * - second full sign-off, after the ECO
+     - hsc_sg13g2
+     - 49d3b7c
+     - sign-off, only record fails
+     - +0.021 ns
+     - 0
+     - +0.046 ns
+     - none
+     - 0, antenna 0
+     - 718,584
+     - First full sign-off of hsc_sg13g2
+   * - detailed route
+     - hsc_asap7
+     - 49d3b7c
+     - detailed route, stopped after 3 h 17 min at 38 GB
+     - -
+     - -
+     - -
+     - -
+     - 16 to 22 markers from iteration 7 to 12
+     - -
+     - ``excerpts/hsc_asap7_route_iterations.txt``
 

@@ -56,5 +56,39 @@ After the run, the ECO stage (``flow/eco.tcl``, commit 0bde799) read the routed 
    worst slack min 0.042
    tns max 0.000
 
-A second full sign-off run on the ECO's database was started and had not finished when this record was written.
+The second full sign-off run on the ECO's database and its new GDS (``excerpts/hsc_sg13g2_second_signoff_summary.txt``) passed 28 checks and failed only ``record``, because ``runs/signoff.csv`` has no row yet:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          8 of 8 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for hsc_sg13g2: run once with --record, and commit it
+   SIGNOFF FAIL hsc_sg13g2 (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - After the ECO
+   * - setup slack, func, slow
+     - -0.483 ns
+     - +0.021 ns
+   * - hold slack, worst corner
+     - +0.043 ns
+     - +0.046 ns
+   * - antenna nets
+     - 16
+     - 0
+   * - placed cells, utilization
+     - 49,462, 58.7%
+     - 49,484, 58.7%
+   * - power, static drop
+     - 36.8 mW, 0.14%
+     - 36.8 mW, 0.14%
+
+The ECO made 13 resizes, 3 pin swaps and added 17 diodes. The worst paths after it are ``excerpts/hsc_sg13g2_final_worst_setup.txt`` and ``excerpts/hsc_sg13g2_final_worst_hold.txt``. DRC density was not checked (the run's own note). The first run overlapped the ECO for a short time, so its figures may mix two versions of the layout. The second run does not.
 

@@ -8,9 +8,9 @@ The picture is the routed `hsc_sg13g2` block after its ECO (1,212 x 1,009 um cor
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are complete on both levels, and CI runs them. The IHP level has been routed, streamed and put through the whole `signoff run` once. There, 26 checks passed and antenna, setup and record failed. An ECO stage then cleared the antennas and the setup miss on the routed database, and a second full run was still going when these figures were taken. The ASAP7 level has its clock tree and global route, but detailed routing has not converged yet (22 router markers left), so it has no GDS or sign-off run.
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are complete on both levels, and CI runs them. The IHP level has been routed, repaired by an ECO on the routed database and streamed. Its second full `signoff run` passed 28 checks, including slack in both modes at all corners, DRC, LVS, antennas and drop. Only `record` failed, because `runs/signoff.csv` has no recorded row yet, which is listed in `signoff/pending`. The ASAP7 level has its clock tree and global route. Detailed routing did not converge: it was stopped after 3 h 17 min at 16 to 22 router markers. So it has no GDS and no sign-off run.
 
-Figures below come from commit 281d403 unless the row names another run. Run records are in `runs/`.
+Figures below come from the runs at commit 49d3b7c (flow) unless the row names another run. The README's own commit is the one that follows it. Run records are in `runs/`.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
@@ -19,22 +19,22 @@ Figures below come from commit 281d403 unless the row names another run. Run rec
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | full sign-off of hsc_sg13g2; CI on both |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
-| Setup slack, func, slow corner | at least 0 | +7.0 ps at global route | -0.483 ns in the first sign-off; +0.021 ns after the ECO (flow's own extraction) | First full sign-off of hsc_sg13g2 |
-| Hold slack, worst corner | at least 0 | +6.6 ps at global route | +0.043 ns | same |
-| Setup and hold, mode shift | at least 0 | open | +16.5 ns, +0.043 ns | same |
+| Setup slack, func, slow corner | at least 0 | +7.0 ps at global route | +0.021 ns (second sign-off run, after the ECO) | First full sign-off of hsc_sg13g2 |
+| Hold slack, worst corner | at least 0 | +6.6 ps at global route | +0.046 ns | same |
+| Setup and hold, mode shift | at least 0 | open | +16.5 ns, +0.046 ns | same |
 | Clock-pin slew at typical | 60 ps / 150 ps | open | 101 ps | same |
 | Utilization after the tree | 58% | 56% | 58.7% (over) | same; First placement |
 | Scan flip-flops, chains | all, 8 | 3,680 of 3,680, 8 | 3,680 of 3,680, 8 | floorplan check; scan shift simulation |
 | SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 66.7% after the tree | one Vt | own layout check on the tree database |
 | Static IR drop | 2% / 3% | open (about 1.0% at placement, estimate) | 0.14% | First full sign-off of hsc_sg13g2 |
 | DRC, LVS | clean | open | clean (main and extra rules) | same |
-| Antennas | clean | no rules in the kit | 16 nets in the first run; 0 after the ECO | same |
-| Placed cells | planned 33,000 / 48,000 | 32,467 at placement | 49,462 after routing | First placement; First full sign-off |
+| Antennas | clean | no rules in the kit | clean after the ECO (16 nets before) | same |
+| Placed cells | planned 33,000 / 48,000 | 32,467 at placement | 49,484 after the ECO | First placement; First full sign-off |
 
 ## Open items
 
-- hsc_asap7: detailed routing has not converged (22 markers after nine iterations, each now over half an hour), so there is no GDS and no full sign-off run. The cause has not been diagnosed yet. The M2-to-M9 supply via stacks and the tree's non-default rules crowding M3 to M7 are the first suspects.
-- hsc_sg13g2: the second full sign-off after the ECO was not finished when this was written. `runs/signoff.csv` has no recorded row yet (`signoff/pending`).
+- hsc_asap7: detailed routing did not converge. Markers went 9,869, 2,496, 219, 63, 54, then stayed at 16 to 22 from iteration 7 to 12, at 38 GB. The run was stopped, so there is no GDS and no full sign-off run. The next run bounds the router's iterations, so that it writes its database and marker report, reads the markers to find the cause, and lets the ECO stage reroute them. The cause has not been diagnosed. The first suspects are the M2-to-M9 supply via stacks and the tree's non-default rules, which crowd M3 to M7.
+- hsc_sg13g2: `runs/signoff.csv` has no recorded row yet (`signoff/pending`). A full run with `--record` adds it, and that run should then end SIGNOFF OPEN. `make signoff` has not yet been run end to end from a clean checkout.
 - hsc_sg13g2 utilization after the tree is 58.7%, over the 58% target. The outline must grow by about 1.2% at RTL freeze.
 - The pass-through banks are not held to the north and south edges by placement regions, as the floorplan intends.
 - RTL freeze is not declared, and leakage recovery on ASAP7 has not been run (its Vt mix already meets the bounds without SLVT).
