@@ -1,9 +1,10 @@
 LEVEL ?= hsc_asap7
 LEVELS = hsc_asap7 hsc_sg13g2
-THREADS ?= 4
 PYTHON ?= python3
 
+# Each level sets its thread count first, since the router's result depends on it.
 include flow/$(LEVEL).mk
+THREADS ?= 4
 
 BUILD = build/$(LEVEL)
 DESIGN = designs/$(LEVEL).json
@@ -17,13 +18,13 @@ SYNTH_INPUTS = $(RTL) flow/synth.tcl flow/$(LEVEL).tcl flow/abc_delay.script flo
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/tracks_sg13g2.tcl $(OPENROAD_COMMON)
 SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
 PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
-PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
+PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/bands.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
 BACK_COMMON = $(OPENROAD_COMMON) flow/$(LEVEL)_back.tcl
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
 GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
-ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/latency.tcl $(BACK_COMMON)
+ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
-ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/latency.tcl $(BACK_COMMON)
+ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts grt route eco gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:

@@ -51,14 +51,16 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+source $flow_dir/reroute.tcl
+set route_end_iter [dict get {asap7 6 sg13g2 16} $kit]
+route_with_repair $build/reports/eco_drc.rpt $route_end_iter 3
 
 # ANTENNAS
 # Detailed routing can break antenna rules that held at global route, so diodes are added and routed until none is left.
 if {$antenna_diode ne ""} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -iterations 5
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    route_with_repair $build/reports/eco_drc.rpt $route_end_iter 3
   }
 }
 

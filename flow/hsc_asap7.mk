@@ -1,4 +1,6 @@
 KIT = asap7
+# The router's result depends on its thread count, so each level pins one.
+THREADS ?= 8
 SDC = constraints/hsc_asap7.sdc
 IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

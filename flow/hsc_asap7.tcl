@@ -55,9 +55,14 @@ set clock_layers M4-M7
 set supply_volts 0.7
 set grid_rails {M1 M2}
 set rail_width 0.018
-set grid_straps {{M9 0.8 10.26 1.08} {M8 0.12 10.26 1.215}}
+# The via stacks from the M2 rails to M9 cross M3 to M7, where the signals route. At the full width of a
+# 0.8 um strap each stack laid a 0.7 um pad on M3 every 0.54 um, which closed 14% of the M3 tracks in
+# columns and left the router with shorts on M3 that it did not clear (runs, Routing hsc_asap7). The stacks
+# are held to two cut columns (0.14 um on M3), and the straps are half as wide at half the pitch, so that
+# twice as many stacks feed the rails.
+set grid_straps {{M9 0.4 5.13 1.08} {M8 0.12 10.26 1.215}}
 set grid_pin_layer M9
-set grid_connects {{M1 M2} {M2 M9 -cut_pitch {0.114 0.114}} {M8 M9 -cut_pitch {0.114 0.114}}}
+set grid_connects {{M1 M2} {M2 M9 -cut_pitch {0.114 0.114} -max_columns 2} {M8 M9 -cut_pitch {0.114 0.114}}}
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
 set grid_layer_rc {{M8 8.4e-3} {M9 8.9e-3}}
 

@@ -1,4 +1,6 @@
 KIT = sg13g2
+# The router's result depends on its thread count, so each level pins one.
+THREADS ?= 4
 SDC = constraints/hsc_sg13g2.sdc
 IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

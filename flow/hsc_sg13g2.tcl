@@ -21,7 +21,10 @@ set tie_low {sg13g2_tielo L_LO}
 set clock_gate_map clock_gate_sg13g2.v
 
 # FLOORPLAN
-set cell_area_estimate 710000
+# The outline follows from the routed cell area: 718,392 um2 after the clock tree, repair and the ECO of the
+# second routed run (runs, First sign-off on hsc_sg13g2), which read 58.7% in a core sized for 710,000.
+# The estimate adds 2.3% for the repair that placement changes bring, so the routed block lands near 57%.
+set cell_area_estimate 735000
 set target_utilization 0.58
 set aspect_width 1.2
 set core_margin {10.08 11.34}

@@ -6,6 +6,7 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
+source $flow_dir/bands.tcl
 global_placement -skip_io -density $place_density
 source $flow_dir/stitch.tcl
 set pin_options {}

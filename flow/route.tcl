@@ -13,7 +13,12 @@ check_placement -verbose
 check_supply_pins
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# On ASAP7 the router's later iterations held 16 to 22 markers for hours at 38 GB (runs, Routing hsc_asap7),
+# so its iterations are bounded (iterations 0 to 6 there, before the stubborn-tile passes) and the markers
+# left are rerouted net by net.
+source $flow_dir/reroute.tcl
+set route_end_iter [dict get {asap7 6 sg13g2 16} $kit]
+route_with_repair $build/reports/route_drc.rpt $route_end_iter 3
 global_connect
 write_report route_antennas.txt { check_antennas -verbose }
 
