@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. Each row below is a case that broke the plan as it then stood, with the fix that the specification now carries and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+The plan was reviewed twice against the requirements before design work, and once more when the ASAP7 grid and the pass-through placement changed after the first route, by working concrete cases through it. Each row below is a case that broke the plan as it then stood, with the fix that the specification now carries and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -88,3 +88,43 @@ Second review
      - high
      - WRITE fills a shadow entry per term, and COMMIT copies all of them into the band in one sample clock. A staging copy at the same edge gets the old set.
      - bench run ``ring`` (hop during a rewrite of its band)
+
+Grid and pass-through review
+----------------------------
+
+The ASAP7 grid changed after the first detailed route (narrow via stacks, M9 straps 0.4 um at 5.13 um), and the pass-through stages were fenced into bands at the north and south edges. Both changes were reviewed against the requirements and the specification alone. The band sizing, the pin pitch, the stage-to-stage route (9 ps on ASAP7 M5, 41 ps on IHP Metal4), the port budgets, the clock-gate enables and the rail, overhang and stack rows of the drop table held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The drop table's row for M9 between bumps assumes a bump on every M9 strap. With one bump every 51.3 um in each direction, most straps are fed sideways through the 0.12 um M8 straps, and a mesh model drops 10 to 42 mV (1.5 to 6%) by bump size.
+     - high
+     - Open. The block is judged with every M9 pin fed, as sign-off feeds it. Widening M8 to 0.4 um (3.8 mV with a 25 um bump) needs a new grid and route, and is left for the next grid change. The chip must feed every M9 strap or widen its own distribution above M9.
+     - sign-off ``ir`` at the M9 pins (block share only)
+   * - GR-2
+     - The flow's drop estimate (6.2%) is far above the table's block rows (0.12% at 1.6 W/mm2), more than the tool's default activity explains.
+     - high
+     - The estimate runs at the tool's default activity and at the slow corner, and its hot spots follow the local power density. On IHP the same estimate read 2.3% where sign-off, on the workload, read 0.14%. Sign-off's figure on the workload decides.
+     - sign-off ``ir`` on hsc_asap7
+   * - GR-3
+     - The grid table gives the block the whole 2% per rail, although the drops of the block and the chip add.
+     - medium
+     - The 2% is the specification's limit for the block at its pins. The block's own rows come to about 0.2% of it, and the rest is the chip's.
+     - sign-off ``ir``
+   * - GR-4
+     - Stack pads of 0.14 um are not among the widths of the kit's width tables on M3, M5 and M7, and single cuts in wide pads meet the deck's via-enclosure rules.
+     - medium
+     - The full-width stacks of the first grid had the same class, as do the stacks of the platform's own grid. The router's check and the kit's DRC in sign-off decide.
+     - sign-off ``routing`` and ``drc`` on hsc_asap7
+   * - GR-5
+     - Halving the strap pitch doubles the stack columns. M3 loses 8.4% of its tracks, M5 11.2% and M7 10%, and on M4 and M6 every rail's pad cuts two tracks at each column.
+     - low
+     - Accepted. Global route with this grid has no overflow and uses 33% of M3, 19% of M4 and 16% of M5.
+     - global route and detailed route of hsc_asap7 (runs, Routing hsc_asap7)

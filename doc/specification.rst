@@ -229,7 +229,7 @@ Power grid
 
 TopMetal2 belongs to the chip, and the IHP block draws nothing on it.
 
-The straps are sized from the drop budget. On ASAP7 the chip's budget of 1.6 W/mm2 at 0.7 V is 2.29 uA per um2. A rail serves two rows of 0.27 um, so it carries 1.24 uA per um, and the M1 and M2 followpins in parallel have 27.9 ohm per um. M9 straps 0.8 um wide at a 10.26 um pitch per net (VDD and VSS 5.13 um apart), with M8 straps 0.12 um wide at the same pitch, then give these drops:
+The straps are sized from the drop budget. On ASAP7 the chip's budget of 1.6 W/mm2 at 0.7 V is 2.29 uA per um2. A rail serves two rows of 0.27 um, so it carries 1.24 uA per um, and the M1 and M2 followpins in parallel have 27.9 ohm per um. M9 straps 0.4 um wide at a 5.13 um pitch per net (VDD and VSS 2.565 um apart), with M8 straps 0.12 um wide at a 10.26 um pitch, then give these drops:
 
 .. list-table::
    :header-rows: 1
@@ -238,19 +238,19 @@ The straps are sized from the drop budget. On ASAP7 the chip's budget of 1.6 W/m
      - Drop (mV)
      - Share of 0.7 V
    * - rail between straps
-     - 0.46
+     - 0.11
+     - 0.02%
+   * - rail overhang at the core edge, 5.13 um at most
+     - 0.45
      - 0.07%
-   * - rail overhang at the core edge, 8 um at most
-     - 1.1
-     - 0.16%
-   * - via stack from M2 to M9 at each crossing
-     - 0.2
-     - 0.03%
+   * - via stack from M2 to M9 at each crossing, two cuts a layer
+     - 0.35
+     - 0.05%
    * - M9 between bumps 50 um apart at the chip level
      - 3.7
      - 0.5%
 
-The sum, about 0.8%, leaves more than half of the 2% limit for the chip's own grid. On IHP, TopMetal1 and Metal5 straps are 2.2 um wide at a 37.8 um pitch, over Metal1 followpins 0.44 um wide. A rail at the placed block's activity (0.24 W/mm2 at 1.2 V) carries about 1.5 uA per um over 3.1 ohm per um and drops 0.8 mV between straps. The drop analysis of the placed block reads 2.3% at its worst point, under the 3% limit.
+The sum, about 0.7%, leaves more than half of the 2% limit for the chip's own grid. The via stacks from M2 to M9 are held to two cut columns, so that their pads on M3 to M7 are 0.14 um wide. At the full width of the first plan's 0.8 um straps each stack laid a 0.7 um pad on M3 every 0.54 um, which closed 14% of the M3 tracks in columns and left the router with shorts there (runs, Routing hsc_asap7). Narrow stacks have more resistance, so the straps were halved in width and pitch to feed the rails from twice as many stacks. The flow's own drop estimate on the placed block at the tool's default activity, which is far above the workload's, read 8.7% with the first grid and 6.2% with this one. On IHP, TopMetal1 and Metal5 straps are 2.2 um wide at a 37.8 um pitch, over Metal1 followpins 0.44 um wide. A rail at the placed block's activity (0.24 W/mm2 at 1.2 V) carries about 1.5 uA per um over 3.1 ohm per um and drops 0.8 mV between straps. The drop analysis of the placed block reads 2.3% at its worst point, under the 3% limit.
 
 
 Clock tree
