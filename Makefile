@@ -26,7 +26,7 @@ ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
 ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts grt route eco gds ir place-all gds-all signoff early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -126,6 +126,29 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 
 ir: $(BUILD)/place.odb
 	$(call run,ir,openroad -no_init -exit flow/ir.tcl)
+
+# HAND-OFF VIEWS
+# One session for each corner, then one for the corner-free views, which checks them all.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEWS_INPUTS = $(BUILD)/final.odb flow/views.tcl $(BACK_COMMON)
+
+views: $(VIEWS)/braintree_hsc.lef
+
+$(BUILD)/views.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$@,$(VIEWS_INPUTS),openroad -version)
+
+$(VIEWS)/braintree_hsc_%.lib: $(BUILD)/views.stamp
+	$(call run,views_$*,CORNER=$* openroad -no_init -exit flow/views.tcl)
+
+$(VIEWS)/braintree_hsc.lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/braintree_hsc_$(corner).lib) $(BUILD)/final.gds
+	$(call run,views,CORNER=none openroad -no_init -exit flow/views.tcl)
+
+views-%:
+	$(MAKE) views LEVEL=$*
+
+views-all:
+	$(MAKE) -j2 $(addprefix views-,$(LEVELS))
 
 # BOTH LEVELS
 place-%:

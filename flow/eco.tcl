@@ -79,11 +79,8 @@ write_def $build/final.def
 set corner_scale [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.88}} $kit]
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
-set applied 1.0
 dict for {corner scale} $corner_scale {
-  set factor [expr {$scale / $applied}]
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  set applied $scale
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $build/final_$corner.spef
   read_spef -corner $corner $build/final_$corner.spef
 }
