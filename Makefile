@@ -26,7 +26,7 @@ ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
 ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff signoff-level early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -164,11 +164,15 @@ gds-all:
 	$(MAKE) -j2 $(addprefix gds-,$(LEVELS))
 
 # SIGN-OFF
-# Both levels are built side by side, then judged side by side, each on half of the threads.
-signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+# Both levels are built side by side, then judged side by side, each with its own thread count.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff-level:
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out build/signoff/$(LEVEL) $(SIGNOFF_ARGS)
 
-signoff: gds-all
+signoff-%:
+	$(MAKE) signoff-level LEVEL=$*
+
+signoff: gds-all views-all
 	status=0; $(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS)) || status=1; \
 	for level in $(LEVELS); do scripts/signoff_checks.sh $$level || status=1; done; exit $$status
 
