@@ -1,0 +1,129 @@
+Routing hsc_asap7
+=================
+
+First route
+-----------
+
+The first detailed route of ``hsc_asap7`` (flow at 49d3b7c, four threads) started from a global route with no overflow and +7.0 ps of setup slack. The router's markers fell quickly and then stopped falling (``excerpts/hsc_asap7_route_iterations.txt``):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 4th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0195] Start 12th stubborn tiles iteration.
+       Completing 50% with 16 violations.
+       elapsed time = 00:05:41, memory = 37900.55 (MB).
+
+Every marker from the 4th iteration on was on M3 (shorts and metal spacing). The stubborn-tile iterations took up to 38 GB, and the run was stopped after 3 h 17 min without a database, because the stage wrote one only after the router ended.
+
+Diagnosis
+---------
+
+We repeated the route on the same global-route database with the router stopped after iteration 4 (``-droute_end_iter 4``, ten threads) and read its marker report against the M9 straps of that grid. Of the 63 markers, 62 lay inside the x range of an M9 strap, and 61 of them were shorts or spacing faults between a signal and ``VDD`` or ``VSS`` on M3 (``excerpts/hsc_asap7_probe_markers.txt``):
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VSS net:_17259_
+   	bbox = (34.2360, 10.7830) - (34.2540, 10.8170) on Layer M3
+
+The supply nets reach M3 only through the via stacks from the M2 rails to M9. Each stack was as wide as its 0.8 um strap, so it laid a 0.7 um pad across about 20 vertical M3 tracks at every rail of its net, 0.54 um apart. Those columns closed 14% of the M3 tracks, and the pins of cells below them had to reach M3 between the pads.
+
+Fix
+---
+
+- The stacks are held to two cut columns (``add_pdn_connect -max_columns 2``), so that their pads on M3 to M7 are 0.14 um wide.
+- Narrow stacks have more resistance, so the M9 straps were halved in width and pitch (0.4 um at 5.13 um per net). Twice as many stacks feed the rails, and the rail between straps is half as long.
+- The router's iterations are bounded (iterations 0 to 6 on ASAP7), so that the stage always writes its database and marker report. Markers left are repaired by removing the wires of the nets that they name and routing those nets again, in up to three rounds, in the route and ECO stages.
+
+The flow's own drop estimate on the placed block, at the tool's default activity and the slow corner, compares the grids. It is not the sign-off figure, which comes from the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - M3 tracks closed by stacks
+     - Drop estimate
+   * - 0.8 um M9 at 10.26 um, full-width stacks
+     - 14%
+     - 8.68%
+   * - 0.8 um M9 at 10.26 um, two-column stacks
+     - 2.7%
+     - 11.04%
+   * - 0.4 um M9 at 5.13 um, two-column stacks
+     - 5.5%
+     - 6.20%
+
+Global route with the new grid (commit 691c113): no overflow, M3 usage 33.3% of 323,215 tracks (36.5% of 296,305 before), setup +35.5 ps and hold +4.8 ps at the slow and fast corners.
+
+Second route
+------------
+
+With the narrow stacks (commit 691c113, eight threads) the router converged at its last allowed iteration, and no marker repair round was needed (``excerpts/hsc_asap7_route_iterations_grid2.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Markers, first grid
+     - 9,869
+     - 2,496
+     - 2,432
+     - 219
+     - 63
+     - 54
+     - 54
+   * - Markers, narrow stacks
+     - 7,241
+     - 855
+     - 655
+     - 22
+     - 2
+     - 2
+     - 0
+
+M3 shorts after iteration 0 fell from 2,304 to 424. The stage took 30 minutes at up to 14.5 GB, against 3 h 17 min and 38 GB for the stopped first run. After routing, with extracted parasitics, setup slack was +50.6 ps and hold slack -2.05 ps, which the ECO stage repairs.
+
+ECO, streaming and sign-off
+---------------------------
+
+The ECO stage on extracted parasitics repaired hold (-2.05 to +7.2 ps) and rerouted 223 nets, whose markers the router cleared in its own iterations. The GDS was streamed and ``signoff run signoff/hsc_asap7.toml --record`` ran on the result (eight jobs, 18 min 40 s). It ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_first_signoff_summary.txt``). The project's own checks passed 19 of 19 on the same database (``excerpts/hsc_asap7_own_checks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +50.5 / +286.7 / +321.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +38.4 / +19.8 / +7.2 ps
+   * - setup and hold slack, shift, worst corner
+     - +4.27 ns, +7.2 ps
+   * - clock latency, skew, port skew
+     - 271 ps, 43 ps, 25 ps
+   * - clock-pin slew at typical
+     - 19.5 ps (limit 60)
+   * - power on the workload, leakage
+     - 7.71 mW, 0.020 mW
+   * - static drop at the M9 pins
+     - 0.33% (2.28 mV)
+   * - placed cells, cell area, utilization
+     - 35,312 (31,193 logic), 4,817 um2, 55.9%
+   * - Vt mix (own check)
+     - SLVT 0.3%, LVT 34.0%, RVT 65.7%
+   * - DRC
+     - no marker in the rules that stock blocks keep, on 36 of 99 windows; 21,200 markers in 15 rules that stock blocks break too
+
+The worst setup path runs from ``sample_offered`` to the enable of a generator loop's clock gate, and the worst hold path is between two table entries (``excerpts/hsc_asap7_final_worst_setup.txt`` and ``excerpts/hsc_asap7_final_worst_hold.txt``). The drop of 0.33% at 7.7 mW confirms that the flow's own estimate (6.2% at 120 mW of default activity) was dominated by its activity.
+
+Not checked here: leakage recovery was not run, since the Vt mix already meets its bounds with no SLVT to recover. The DRC deck ran on 36 of the 99 windows, as sign-off samples them.
