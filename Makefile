@@ -24,7 +24,7 @@ CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
 GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
-ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
+ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_close.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff signoff-level early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
@@ -105,8 +105,11 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 $(BUILD)/route_slow.spef: $(BUILD)/rcx.stamp
 	$(call run,rcx,openroad -no_init -exit flow/rcx.tcl)
 
+# Up to two closing rounds follow, each only where the round before left setup or hold negative.
 $(BUILD)/final.odb: $(BUILD)/eco.stamp
 	$(call run,eco,openroad -no_init -exit flow/eco.tcl)
+	$(call run,eco_round_1,ROUND=1 openroad -no_init -exit flow/eco_close.tcl)
+	$(call run,eco_round_2,ROUND=2 openroad -no_init -exit flow/eco_close.tcl)
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
