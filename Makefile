@@ -111,15 +111,17 @@ $(BUILD)/final.odb: $(BUILD)/eco.stamp
 	$(call run,eco_round_1,ROUND=1 openroad -no_init -exit flow/eco_close.tcl)
 	$(call run,eco_round_2,ROUND=2 openroad -no_init -exit flow/eco_close.tcl)
 
+# The ECO writes the DEF beside the database. A rule without a recipe is not dated again after its
+# prerequisite is remade, so the rules that read the DEF also name the database.
 $(BUILD)/final.def: $(BUILD)/final.odb
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk
 	$(call run,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd tech=$(STREAM_TECH) -rd layer_map="$(STREAM_MAP)" -rd gds_files="$(STREAM_GDS)" \
 	  -rd top=braintree_hsc -rd out=$(BUILD)/final.tmp.gds)
 	@mv $(BUILD)/final.tmp.gds $@
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/image.py
+$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/image.py
 	$(call run,final_image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def \
 	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(ROUTE_IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
 
