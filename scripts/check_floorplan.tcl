@@ -191,7 +191,8 @@ proc driver_of {net} {
   }
 }
 
-# The scan flop whose scan input a net reaches, directly or through at most three small cells (buffers, inverters).
+# The scan flop whose scan input a net reaches, directly or through a run of buffers and inverters. Placement
+# repair put five or six repeaters on some scan connections of the IHP block once the pass-through bands were added.
 proc next_in_chain {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq $::si_pin} { return [$iterm getInst] }
@@ -226,7 +227,7 @@ for {set index 0} {$index < 8} {incr index} {
   set last ""
   set seen {}
   while {1} {
-    set next [next_in_chain $net 3]
+    set next [next_in_chain $net 16]
     if {$next eq "" || [dict exists $seen $next]} break
     dict set seen $next 1
     incr length
