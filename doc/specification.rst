@@ -183,20 +183,25 @@ The latency from a transferred input to its output is six clocks, within the lim
 Floorplan
 ---------
 
-The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell utilization. It is fixed at RTL freeze from the measured cell area. Until then it is sized from the cell area after the tree and repair, estimated from the first placement at ``TERMS = 2`` (4,580 um2 and 655,000 um2 of placed cells, taps included) plus about 10% for the tree and hold repair.
+The outline is a rectangle 1.2 times as wide as it is high, at 58% final cell utilization, and is fixed at RTL freeze from the routed cell area. The sizing area below is the cell area that the core is drawn for at 58%. On hsc_asap7 it is the first placement's estimate (4,580 um2 of placed cells at ``TERMS = 2``, taps included, plus about 10% for the tree and hold repair), which the routed block undershoots. On hsc_sg13g2 it is the routed cell area of the second routed run (718,392 um2, which filled 58.7% of a core sized for 710,000 um2) plus 2.3% for repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimated cell area
+     - Sizing area
      - Core
+     - Die
    * - hsc_asap7
      - 5,000 um2
-     - 101.7 x 84.8 um
+     - 101.736 x 84.780 um
+     - 106.056 x 89.100 um
    * - hsc_sg13g2
-     - 710,000 um2
-     - 1,212 x 1,009 um
+     - 735,000 um2
+     - 1,233.12 x 1,028.16 um
+     - 1,253.28 x 1,050.84 um
+
+The pass-through bands are fences of seven rows (ASAP7) and eight rows (IHP) across the middle half of the die's width, sized for their 130 cells at 50% fill.
 
 - The sample path runs along the horizontal centre line, input registers at the west edge, the sum tree left of centre, the correction multiplier right of centre and the output registers at the east edge.
 - Generators sit above and below the sample path, each with its table slice on its outer side, so the table read is local.
@@ -269,3 +274,27 @@ Size
 ----
 
 ``TERMS`` is a parameter of the top with its default in the RTL. It was set once, after the first synthesis of both levels, to the value whose larger relative miss against the planned placed cells (45,000 on ASAP7 and 30,000 on IHP) is smallest. That value is 2 (runs, First synthesis and the choice of TERMS). It still misses both estimates, so the planned sizes above are the first placement's counts: 32,467 cells on hsc_asap7 (33,727 instances with 1,260 taps) and 47,759 on hsc_sg13g2. The design was neither padded nor cut to meet the old figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 035ebc9, with ``TERMS = 2``. Later RTL changes need a reason from a report, a review or a failing test. The outlines in the floorplan follow from the routed cell areas at 58% and 1.2:1, and are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed cell area
+     - Core area
+     - Utilization
+     - Run
+   * - hsc_asap7
+     - 4,817 um2
+     - 8,625 um2
+     - 55.9%
+     - first full sign-off of hsc_asap7
+   * - hsc_sg13g2
+     - 718,392 um2
+     - 1,223,223 um2
+     - 58.7%
+     - second routed run, which sized the fixed outline of 1,267,845 um2

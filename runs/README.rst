@@ -126,5 +126,38 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - -
      - 16 to 22 markers from iteration 7 to 12
      - -
-     - ``excerpts/hsc_asap7_route_iterations.txt``
+     - Routing hsc_asap7
+   * - route probe, iterations 0 to 4
+     - hsc_asap7
+     - db4390a
+     - detailed route, bounded
+     - -
+     - -
+     - -
+     - -
+     - 63 markers, 62 of them in M9 strap columns
+     - -
+     - Routing hsc_asap7
+   * - narrow via stacks, route, ECO, first full sign-off
+     - hsc_asap7
+     - 69363f7; ECO again at 6f49816 with the same figures
+     - sign-off, SIGNOFF PASS
+     - +50.5 ps
+     - 0
+     - +7.2 ps
+     - none
+     - 0
+     - 4,817
+     - Routing hsc_asap7
+   * - fixed outline and pass-through bands, route, ECO
+     - hsc_sg13g2
+     - 69363f7; ECO again at 6f49816 with the same result
+     - ECO, no sign-off run
+     - -2.707 ns (flow's extraction)
+     - -60.8 ns
+     - -0.091 ns
+     - none
+     - 0 router markers
+     - -
+     - Closure of hsc_sg13g2 at its fixed outline
 

@@ -2,43 +2,46 @@
 
 Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each synthesizer hop it multiplies every complex baseband sample by one plus a sum of complex damped exponentials, whose parameters calibration writes over a register ring. One SystemVerilog RTL is hardened as two flat, logic-only blocks: `hsc_asap7` (ASAP7, 1.0 GHz) and `hsc_sg13g2` (IHP SG13G2, 166 MHz).
 
-![hsc_sg13g2 routed](runs/pictures/hsc_sg13g2_routed.png)
+![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_sg13g2` block after its ECO (1,212 x 1,009 um core). The placed `hsc_asap7` block is in `runs/pictures/hsc_asap7_place.png`.
+The picture is the routed `hsc_asap7` block (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the previous outline is in `runs/pictures/hsc_sg13g2_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are complete on both levels, and CI runs them. The IHP level has been routed, repaired by an ECO on the routed database and streamed. Its second full `signoff run` passed 28 checks, including slack in both modes at all corners, DRC, LVS, antennas and drop. Only `record` failed, because `runs/signoff.csv` has no recorded row yet, which is listed in `signoff/pending`. The ASAP7 level has its clock tree and global route. Detailed routing did not converge: it was stopped after 3 h 17 min at 16 to 22 router markers. So it has no GDS and no sign-off run.
+- **hsc_asap7 is signed off.** The full `signoff run signoff/hsc_asap7.toml --record` ends `SIGNOFF PASS`, with 27 checks passed and 7 not applicable. The project's own checks pass 19 of 19. The flow is at commit d44dc5a, and `runs/signoff.csv` holds the recorded figures.
+- **hsc_sg13g2 is not signed off.** Its outline was grown to fit the routed area and its pass-through stages were fenced into their bands. The third routed run was then repaired by the ECO to +0.036 ns of setup on the old wires, but the ECO's reroute detoured nets, and the extracted result missed setup by 2.707 ns and hold by 0.091 ns (runs, Closure of hsc_sg13g2 at its fixed outline). The fix that global-routes the design before the incremental reroute did not change the reroute. No sign-off run was made on this layout. The previous layout of the smaller outline passed every sign-off check but `record` (runs, First full sign-off of hsc_sg13g2).
+- The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
 
-Figures below come from the runs at commit 49d3b7c (flow) unless the row names another run. The README's own commit is the one that follows it. Run records are in `runs/`.
+Figures come from the runs named in each row. The README's own commit is the one that follows those runs.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Bench runs passing | all | 9 of 9 | 9 of 9 | `signoff run --only design,bench` at 20fd512 |
+| Sign-off verdict | SIGNOFF PASS | PASS | open | ASAP7: full sign-off at d44dc5a; IHP: none on the current layout |
+| Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off (ASAP7); bench sign-off in CI (both) |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
-| Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | full sign-off of hsc_sg13g2; CI on both |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
-| Setup slack, func, slow corner | at least 0 | +7.0 ps at global route | +0.021 ns (second sign-off run, after the ECO) | First full sign-off of hsc_sg13g2 |
-| Hold slack, worst corner | at least 0 | +6.6 ps at global route | +0.046 ns | same |
-| Setup and hold, mode shift | at least 0 | open | +16.5 ns, +0.046 ns | same |
-| Clock-pin slew at typical | 60 ps / 150 ps | open | 101 ps | same |
-| Utilization after the tree | 58% | 56% | 58.7% (over) | same; First placement |
-| Scan flip-flops, chains | all, 8 | 3,680 of 3,680, 8 | 3,680 of 3,680, 8 | floorplan check; scan shift simulation |
-| SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 66.7% after the tree | one Vt | own layout check on the tree database |
-| Static IR drop | 2% / 3% | open (about 1.0% at placement, estimate) | 0.14% | First full sign-off of hsc_sg13g2 |
-| DRC, LVS | clean | open | clean (main and extra rules) | same |
-| Antennas | clean | no rules in the kit | clean after the ECO (16 nets before) | same |
-| Placed cells | planned 33,000 / 48,000 | 32,467 at placement | 49,484 after the ECO | First placement; First full sign-off |
+| Line and branch coverage | 90% | passed | passed | full sign-off (ASAP7); CI (both) |
+| Mutants caught | 85% of 30, 70% of 20 | passed | passed | same |
+| Setup slack, func, slow corner | at least 0 | +50.5 ps | -2.707 ns (flow's extracted timing after the ECO) | ASAP7 sign-off; IHP third routed run |
+| Hold slack, worst corner | at least 0 | +7.2 ps (FF) | -0.091 ns (same) | same |
+| Setup and hold, mode shift | at least 0 | +4.27 ns, +7.2 ps | not run | ASAP7 sign-off |
+| Clock-pin slew at typical | 60 ps / 150 ps | 19.5 ps | not run | same |
+| Utilization after routing | 53% to 58% | 55.9% | not measured on the new outline | own layout check |
+| Scan flip-flops, chains | all, 8 | all, 8 chains shift | previous layout: all, 8 | own scan shift simulation |
+| SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 65.7% | one Vt | own layout check |
+| Static IR drop | 2% / 3% | 0.33% | previous layout: 0.14% | ASAP7 sign-off; First full sign-off of hsc_sg13g2 |
+| Power on the workload | reported | 7.71 mW | previous layout: 36.8 mW | same |
+| DRC, LVS | clean | clean (stock rule classes only) | previous layout: clean | same |
+| Router markers | 0 | 0 | 0 after the ECO | route and ECO stages |
+| Placed cells | planned 33,000 / 48,000 | 35,312 (31,193 logic) | previous layout: 49,484 | ASAP7 sign-off; First full sign-off of hsc_sg13g2 |
 
 ## Open items
 
-- hsc_asap7: detailed routing did not converge. Markers went 9,869, 2,496, 219, 63, 54, then stayed at 16 to 22 from iteration 7 to 12, at 38 GB. The run was stopped, so there is no GDS and no full sign-off run. The next run bounds the router's iterations, so that it writes its database and marker report, reads the markers to find the cause, and lets the ECO stage reroute them. The cause has not been diagnosed. The first suspects are the M2-to-M9 supply via stacks and the tree's non-default rules, which crowd M3 to M7.
-- hsc_sg13g2: `runs/signoff.csv` has no recorded row yet (`signoff/pending`). A full run with `--record` adds it, and that run should then end SIGNOFF OPEN. `make signoff` has not yet been run end to end from a clean checkout.
-- hsc_sg13g2 utilization after the tree is 58.7%, over the 58% target. The outline must grow by about 1.2% at RTL freeze.
-- The pass-through banks are not held to the north and south edges by placement regions, as the floorplan intends.
-- RTL freeze is not declared, and leakage recovery on ASAP7 has not been run (its Vt mix already meets the bounds without SLVT).
-- `signoff/pending` lists each sign-off miss, and the project's own checks are `scripts/signoff_checks.sh LEVEL`.
+- hsc_sg13g2 timing after the ECO. The ECO repairs 338 setup endpoints on the routed wires, then reroutes 1,731 nets on the cells that it resized or moved. The detailed router's first pass over them found 18,074 markers and cleared them by detours, which added 0.17 m of wire and put 0.31 pF on a reset enable net that had 0.07 pF. Global-routing the whole design first gave the same reroute, so the guides are not the cause. The next run locks the unchanged cells while the resized ones are legalized, so that no unchanged wire is disturbed, and reroutes any net whose extracted capacitance grew several times. The two closing rounds that the flow adds were still running when this README was written, and their result is not part of it.
+- hsc_sg13g2 has no sign-off run or record on its new outline (`signoff/pending`).
+- Leakage recovery on ASAP7 is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
+- `make signoff` has not been run end to end from a clean checkout. Both levels were built stage by stage from the committed scripts, which rerun on content.
+- The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
 
 ## Using it
 
@@ -48,14 +51,15 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 |---|---|
 | `make ci` | the landing checks (the test command): model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement, `signoff run --early` on the placed databases, and the floorplan and scan check |
 | `make place LEVEL=hsc_asap7` | synthesis, floorplan, scan, grid and placement of one level into `build/LEVEL/` |
-| `make place-all` | both levels side by side |
+| `make gds LEVEL=...` | the clock tree, routing, the ECO and its closing rounds, and the GDS |
+| `make views LEVEL=...` | the hand-off views in `build/LEVEL/views/`: LEF, netlists, SDC, GDS, and SPEF and a timing model for each corner, plus the Vt mix on ASAP7 |
+| `make signoff` | both levels to GDS and views, then the full `signoff run` and `scripts/signoff_checks.sh` on each (hours); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make early LEVEL=...` | early sign-off on the placed database |
 | `make check-floorplan LEVEL=...` | outline, utilization, pin sides, layers, scan flip-flops and chains |
-| `make signoff` | both levels to GDS, then the full `signoff run` and `scripts/signoff_checks.sh` on each (hours) |
-| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, TopMetal2 on IHP, clock-path slew |
+| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
-Stages rerun when the content of their inputs changes. The thread count is `THREADS` (default 4).
+Stages rerun when the content of their inputs changes. Each level pins its thread count, because the router's result depends on it: 8 on hsc_asap7 and 4 on hsc_sg13g2.
 
 ## Layout
 
@@ -70,4 +74,4 @@ Stages rerun when the content of their inputs changes. The thread count is `THRE
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | the CI driver and the project's own checks |
 | `doc/` | specification, interface note and design review |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, pictures and report excerpts |
