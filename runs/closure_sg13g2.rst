@@ -51,3 +51,13 @@ Fix
 ---
 
 Each ECO round now global-routes the whole routed design with the routing stage's layer adjustments before its incremental global route, so that the rerouted nets get guides around the others' wires. The steps are shared in ``flow/eco_steps.tcl``, and up to two closing rounds (``flow/eco_close.tcl``) follow the first where extracted setup or hold is still negative (commit 6f49816).
+
+Result of the fix
+-----------------
+
+The ECO at 6f49816 gave the same result as before: the same repair (256 cells sized up, 78 pin swaps, 17 hold buffers), 1,731 nets rerouted, 18,074 markers in the router's first pass and -2.707 ns after extraction. The full global route before the incremental one changed nothing.
+
+A probe on a copy of that result then compared each net's extracted capacitance with the routing stage's. Sixty nets had grown 2.5 to 6.2 times (``g_term[1].u_table.shadow[119]`` from 0.092 to 0.567 pF). Their wires were removed and routed again on their kept guides (2,968 markers in the first pass, none at the end). They came back within 8% of their lengths (0.93 to 1.08 times the capacitance), and setup read -2.669 ns. The detours therefore lie in the guides that the incremental global route gave these nets, which the detailed router follows.
+
+Not done in this run: legalizing the resized cells with the unchanged ones locked, so that no unchanged wire is disturbed and fewer nets are rerouted, and reaching the route stage with setup margin so that the ECO has little to resize. No sign-off run was made on this layout.
+
