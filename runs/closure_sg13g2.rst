@@ -59,5 +59,28 @@ The ECO at 6f49816 gave the same result as before: the same repair (256 cells si
 
 A probe on a copy of that result then compared each net's extracted capacitance with the routing stage's. Sixty nets had grown 2.5 to 6.2 times (``g_term[1].u_table.shadow[119]`` from 0.092 to 0.567 pF). Their wires were removed and routed again on their kept guides (2,968 markers in the first pass, none at the end). They came back within 8% of their lengths (0.93 to 1.08 times the capacitance), and setup read -2.669 ns. The detours therefore lie in the guides that the incremental global route gave these nets, which the detailed router follows.
 
-Not done in this run: legalizing the resized cells with the unchanged ones locked, so that no unchanged wire is disturbed and fewer nets are rerouted, and reaching the route stage with setup margin so that the ECO has little to resize. No sign-off run was made on this layout.
+A second probe on copies of the routed database repeated the ECO's repair and incremental global route twice, with and without the unchanged cells locked during legalization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Legalization
+     - Nets rerouted
+     - Largest move
+     - Clock nets whose rule the global router dropped
+     - Incremental global route
+   * - all cells free (the flow's ECO)
+     - 1,731
+     - 41.9 um
+     - 37 (``GRT-0273 Disabled NDR (to reduce congestion)``)
+     - still running after 20 minutes
+   * - unchanged cells locked
+     - 518
+     - 93.8 um
+     - 0
+     - under a minute
+
+With the cells free, legalization shifts neighbours of resized cells, cells on clock nets among them, so the incremental route must reroute clock nets and crowded signal nets together. Locking keeps those wires and cuts the rerouted nets to a third, at the price of longer moves for a few resized cells. The probe stopped at the global route, so its timing was not extracted.
+
+Not done in this run: legalizing the resized cells with the unchanged ones locked in the flow itself, so that no unchanged wire is disturbed and fewer nets are rerouted, and reaching the route stage with setup margin so that the ECO has little to resize. No sign-off run was made on this layout.
 
