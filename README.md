@@ -37,7 +37,7 @@ Figures come from the runs named in each row. The README's own commit is the one
 
 ## Open items
 
-- hsc_sg13g2 timing after the ECO. The ECO repairs 338 setup endpoints on the routed wires, then reroutes 1,731 nets on the cells that it resized or moved. The detailed router's first pass over them found 18,074 markers. After the ECO the block had 0.17 m more wire, and a reset enable net had 0.31 pF where it had 0.07 pF. Sixty nets grew 2.5 to 6.2 times in capacitance. Removing only their wires and routing them again on their kept guides gave back their lengths within 8% and -2.669 ns, so the detours lie in the guides that the ECO's incremental global route gave them. Global-routing the whole design before the incremental route gave an identical reroute. Two next steps are open: legalize the resized cells with the unchanged ones locked, which in a probe cut the rerouted nets from 1,731 to 518 and left every clock net's wires in place (some resized cells then moved up to 94 um), or reach the route stage with setup margin, so that the ECO has little to resize. The two closing rounds that the flow adds were still running when this README was written, and their result is not part of it.
+- hsc_sg13g2 timing after the ECO. The ECO repairs 338 setup endpoints on the routed wires, then reroutes 1,731 nets on the cells that it resized or moved. The detailed router's first pass over them found 18,074 markers. After the ECO the block had 0.17 m more wire, and a reset enable net had 0.31 pF where it had 0.07 pF. Sixty nets grew 2.5 to 6.2 times in capacitance. Removing only their wires and routing them again on their kept guides gave back their lengths within 8% and -2.669 ns, so the detours lie in the guides that the ECO's incremental global route gave them. Global-routing the whole design before the incremental route gave an identical reroute. Two next steps are open: legalize the resized cells with the unchanged ones locked, which in a probe cut the rerouted nets from 1,731 to 518, and the global router dropped no clock net's rule for congestion, against 37 with the cells free (some resized cells then moved up to 94 um), or reach the route stage with setup margin, so that the ECO has little to resize. The two closing rounds that the flow adds were still running when this README was written, and their result is not part of it.
 - hsc_sg13g2 has no sign-off run or record on its new outline (`signoff/pending`).
 - Leakage recovery on ASAP7 is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
 - `make signoff` has not been run end to end from a clean checkout. Both levels were built stage by stage from the committed scripts, which rerun on content.
