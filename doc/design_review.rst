@@ -111,8 +111,8 @@ The ASAP7 grid changed after the first detailed route (narrow via stacks, M9 str
    * - GR-2
      - The flow's drop estimate (6.2%) is far above the table's block rows (0.12% at 1.6 W/mm2), more than the tool's default activity explains.
      - high
-     - The estimate runs at the tool's default activity and at the slow corner, and its hot spots follow the local power density. On IHP the same estimate read 2.3% where sign-off, on the workload, read 0.14%. Sign-off's figure on the workload decides.
-     - sign-off ``ir`` on hsc_asap7
+     - The estimate runs at the tool's default activity and at the slow corner, and its hot spots follow the local power density. On IHP the same estimate read 2.3% where sign-off, on the workload, read 0.14%. Sign-off's figure on the workload decides: 0.33% at 7.7 mW on the routed block.
+     - sign-off ``ir`` on hsc_asap7 (runs, Routing hsc_asap7)
    * - GR-3
      - The grid table gives the block the whole 2% per rail, although the drops of the block and the chip add.
      - medium
