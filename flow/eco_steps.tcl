@@ -160,7 +160,8 @@ proc split_clock_fanout {} {
   set split 0
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+-\d+ \(VIOLATED\)$} $line -> inst_name out_pin limit fanout]} {
+    # The slack column is left blank where it is -1.
+    if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)$} $line -> inst_name out_pin limit fanout]} {
       error "fanout report line not read: $line"
     }
     set inst [$block findInst $inst_name]
