@@ -31,6 +31,16 @@ proc marker_nets {report} {
   }
   return [dict values $nets]
 }
+# Extracted parasitics of each corner, from the SPEF that a stage wrote
+proc read_extracted {stage} {
+  foreach corner {slow fast} { read_spef -corner $corner $::build/${stage}_$corner.spef }
+  # The resizer estimates the nets that it makes or changes from placement, and the extracted parasitics stand for
+  # all other nets. Without a source it counted those nets with no wire at all (EST-0027, "Using wire load
+  # models"): the IHP ECO read +0.031 ns where extraction then read -0.284 ns. The source is set without an
+  # estimate, since repair_design stopped with EST-0104 after estimate_parasitics and read_spef.
+  est::set_parasitics_src placement
+}
+
 # Setup margin over the extracted slack, in each kit's time unit. The resizer counts the nets that it makes or
 # changes with placement estimates, which read long nets 1.25 to 1.4 times short of the slow corner's extraction
 # on IHP (runs, Closure of hsc_sg13g2); the margin covers that.
