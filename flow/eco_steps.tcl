@@ -85,6 +85,19 @@ proc drives_clock_net {inst} {
   return 0
 }
 
+# A cell whose every signal input is a clock net: the tree's buffers and inverters, not clock gates
+proc clock_inputs_only {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+# Clock gate cells, which the ECO's repair does not resize
+set eco_clock_gate_cells [dict get {asap7 ICG* sg13g2 sg13g2_*lgcp*} $kit]
+
 proc legalize_near_changes {before} {
   global block eco_window
   if {$eco_window eq ""} {
@@ -258,11 +271,14 @@ proc eco_repair {{repair {}}} {
   set before [cell_states]
   global_route -start_incremental
   split_clock_fanout
-  # The tree's buffers and clock gates are held, so that no clock net is rerouted: on ASAP7, rerouted
-  # clock roots left up to 162 router markers against the supply rails that no repair round cleared.
+  # The tree's buffers are held and its clock gates are not resized, so that no clock net is rerouted: on
+  # ASAP7, rerouted clock roots left up to 162 router markers against the supply rails that no repair round
+  # cleared. Clock gates are not held, because their enables and scan enables may need buffers: with the
+  # gates held, repair_design stopped on a scan-enable net of the IHP ECO (RSZ-3006).
+  set_dont_use $::eco_clock_gate_cells
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] || ![drives_clock_net $inst]} continue
+    if {[$inst isDoNotTouch] || ![drives_clock_net $inst] || ![clock_inputs_only $inst]} continue
     $inst setDoNotTouch 1
     lappend held $inst
   }
