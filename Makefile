@@ -20,11 +20,11 @@ SCAN_INPUTS = $(BUILD)/floorplan.odb flow/scan.tcl $(OPENROAD_COMMON)
 PDN_INPUTS = $(BUILD)/scan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 PLACE_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/ties.tcl flow/bands.tcl flow/stitch.tcl flow/pins.tcl $(OPENROAD_COMMON)
 BACK_COMMON = $(OPENROAD_COMMON) flow/$(LEVEL)_back.tcl
-CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(BACK_COMMON)
+CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl flow/clock_fanout.tcl $(BACK_COMMON)
 GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
-ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_close.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
+ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_close.tcl flow/clock_fanout.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff signoff-level early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:

@@ -10,6 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # CLOCK TREES
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_options -repair_clock_nets
+source $flow_dir/clock_fanout.tcl
+split_clock_fanout
 estimate_parasitics -placement
 write_report cts_skew_before_repair.txt { report_clock_skew -digits 3 }
 

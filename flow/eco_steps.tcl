@@ -2,35 +2,9 @@
 # Shared by the first ECO round (flow/eco.tcl) and the closing rounds (flow/eco_close.tcl). The caller has
 # read the database, the constraints and the extracted parasitics of each corner.
 source $flow_dir/reroute.tcl
+source $flow_dir/clock_fanout.tcl
 set block [ord::get_db_block]
 
-# reroute.tcl reads a marker's sources as a Tcl list, which drops the backslashes of escaped names such as
-# clknet_2_2_0_g_term\[1\].u_table.entry\[0\].entry_clk, so those nets were not found and not rerouted (one
-# marker stayed through three repair rounds of the fourth IHP run's route stage). The ECO reads the sources
-# word by word. The route stage keeps the old reading until it is next rerun (README, Open items).
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach source [regexp -all -inline {\S+} $sources] {
-      set net NULL
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-      } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} { set net [[$inst findITerm $pin] getNet] }
-      } else {
-        continue
-      }
-      if {$net eq "NULL"} { error "a router marker names $source, which is not found" }
-      if {![$net isSpecial]} { dict set nets [$net getName] $net }
-    }
-  }
-  return [dict values $nets]
-}
 # Extracted parasitics of each corner, from the SPEF that a stage wrote
 proc read_extracted {stage} {
   foreach corner {slow fast} { read_spef -corner $corner $::build/${stage}_$corner.spef }
@@ -168,93 +142,6 @@ proc eco_route {} {
   error "the router stopped with DRT-1231 three times"
 }
 
-# CLOCK FANOUT
-# The tree builder's H-tree of each pass-through clock spans a band about 485 um wide and 22 um high. Its
-# middle levels came out shorter than a buffer distance and got no buffers, so each first-level buffer drove
-# 16 leaf buffers, against Liberty's fanout limit of 8, which holds on clock nets too (runs, Closure of
-# hsc_sg13g2). A clock buffer over its limit gets twins of its own cell, driven from its own input net, and
-# hands each a group of its loads, grouped in x; the tree keeps its depth, so its latency changes little.
-# The buffer's parent then drives one more load a twin, which must stay within the limit too.
-proc split_clock_fanout {} {
-  global block
-  utl::teeStringBegin
-  report_check_types -max_fanout -violators
-  set text [utl::teeStringEnd]
-  set split 0
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} continue
-    # The slack column is left blank where it is -1.
-    if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)$} $line -> inst_name out_pin limit fanout]} {
-      error "fanout report line not read: $line"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "fanout report names $inst_name, which is not found" }
-    set out [$inst findITerm $out_pin]
-    set net [$out getNet]
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {[llength [$net getBTerms]]} { error "clock net [$net getName] over its fanout limit reaches a port" }
-    set inputs [lmap iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
-    }]
-    if {[llength $inputs] != 1} { error "clock cell $inst_name over its fanout limit is not a buffer" }
-    set in_pin [[[lindex $inputs 0] getMTerm] getName]
-    set parent_net [[lindex $inputs 0] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $out} continue
-      set box [[$iterm getInst] getBBox]
-      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    }
-    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
-    set parent_loads [expr {[llength [$parent_net getITerms]] - 1 + $groups - 1}]
-    if {$parent_loads > $limit} {
-      error "splitting $inst_name would give the driver of [$parent_net getName] $parent_loads loads, over $limit"
-    }
-    # Groups of nearly equal size along x; the buffer keeps the group whose centre lies nearest to it.
-    set loads [lsort -integer -index 0 $loads]
-    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
-    set box [$inst getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2}]
-    set centres {}
-    set nearest 0
-    for {set g 0} {$g < $groups} {incr g} {
-      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-      set cx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
-      lappend centres [list $cx $cy $group]
-      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
-      if {$g == 0 || $distance < $best} { set best $distance; set nearest $g }
-    }
-    set twin 0
-    for {set g 0} {$g < $groups} {incr g} {
-      if {$g == $nearest} continue
-      lassign [lindex $centres $g] cx cy group
-      set name ${inst_name}_twin$twin
-      set new_inst [odb::dbInst_create $block [$inst getMaster] $name]
-      if {$new_inst eq "NULL"} { error "clock buffer $name could not be made" }
-      set new_net [odb::dbNet_create $block [$net getName]_twin$twin]
-      if {$new_net eq "NULL"} { error "clock net [$net getName]_twin$twin could not be made" }
-      $new_net setSigType CLOCK
-      if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
-      $new_inst setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
-      $new_inst setPlacementStatus PLACED
-      [$new_inst findITerm $in_pin] connect $parent_net
-      [$new_inst findITerm $out_pin] connect $new_net
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      incr twin
-    }
-    # The net kept its old wires to loads that it no longer drives.
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: clock buffer $inst_name drove $fanout loads (limit $limit), now [expr {[llength [$net getITerms]] - 1}] with $twin twins"
-    incr split
-  }
-  return $split
-}
 
 # The repair is the resizer's unless a script is given (scripts/probes/eco_fix_trial.tcl gives its own).
 proc eco_repair {{repair {}}} {
