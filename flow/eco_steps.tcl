@@ -5,16 +5,26 @@ source $flow_dir/reroute.tcl
 source $flow_dir/clock_fanout.tcl
 set block [ord::get_db_block]
 
-# Extracted parasitics of each corner, from the SPEF that a stage wrote
+# Extracted parasitics of each corner, from the SPEF that a stage wrote. The resizer estimates the nets that it
+# makes or changes (and the nets of every cell it resizes) from placement, and the extracted parasitics stand for
+# all other nets. Without a source it had counted those nets with no wire at all (EST-0027, "Using wire load
+# models"): the IHP ECO read +0.031 ns where extraction then read -0.284 ns. The source is set without an
+# estimate, since repair_design stopped with EST-0104 after estimate_parasitics and read_spef.
 proc read_extracted {stage} {
   foreach corner {slow fast} { read_spef -corner $corner $::build/${stage}_$corner.spef }
-  # The resizer estimates the nets that it makes or changes from placement, and the extracted parasitics stand for
-  # all other nets. Without a source it counted those nets with no wire at all (EST-0027, "Using wire load
-  # models"): the IHP ECO read +0.031 ns where extraction then read -0.284 ns. The source is set without an
-  # estimate, since repair_design stopped with EST-0104 after estimate_parasitics and read_spef.
+  # Placement estimates of the slow corner are scaled to its extraction (scripts/probes/wire_caps.tcl with
+  # ESTIMATE=placement on each level's ECO result: on IHP, extraction over estimate was 1.09 below 0.005 pF,
+  # 1.16 to 0.02 pF, 1.24 to 0.05 pF and 1.28 above, the 1.12 corner scale included; on ASAP7 0.96 below 5 fF
+  # and 0.98 to 20 fF, so its estimates stand). The fast corner, which judges hold, keeps its estimates.
+  set corner [sta::find_scene slow]
+  set scale $::eco_slow_wire_scale
+  set_wire_rc -corner slow -signal \
+    -resistance [expr {$scale * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $corner] * 1e-6}]]}] \
+    -capacitance [expr {$scale * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $corner] * 1e-6}]]}]
   est::set_parasitics_src placement
 }
 
+set eco_slow_wire_scale [dict get {asap7 1.0 sg13g2 1.25} $kit]
 # Setup margin over the extracted slack, in each kit's time unit. The resizer counts the nets that it makes or
 # changes with placement estimates, which read long nets 1.25 to 1.4 times short of the slow corner's extraction
 # on IHP (runs, Closure of hsc_sg13g2); the margin covers that.
@@ -157,6 +167,9 @@ proc eco_repair {{repair {}}} {
   global_route
   set before [cell_states]
   global_route -start_incremental
+  # The global router makes itself the resizer's parasitics source, and the resizer then rebuffered on global
+  # routes that the nets it had changed no longer had (RSZ-0074 in the IHP closing rounds).
+  est::set_parasitics_src placement
   split_clock_fanout
   # The tree's buffers are held and its clock gates are not resized, so that no clock net is rerouted: on
   # ASAP7, rerouted clock roots left up to 162 router markers against the supply rails that no repair round

@@ -1,8 +1,10 @@
 # PROBE: GLOBAL-ROUTE ESTIMATES AGAINST EXTRACTION
 # Reads a routed database and compares, for every 20th signal net, the wire capacitance that
-# estimate_parasitics -global_routing gives with the one in an extracted SPEF, at the slow corner.
+# estimate_parasitics gives (-global_routing, or -placement with ESTIMATE=placement) with the one in an
+# extracted SPEF, at the slow corner.
 # Environment: LEVEL, BUILD (scratch folder), THREADS, SDC, DB (routed database), SPEF (that corner's SPEF),
-# OUT (one line per net: name, estimate, extraction, in pF). Its summary is printed by length class.
+# OUT (one line per net: name, estimate, extraction, in pF), ESTIMATE (optional). Its summary is printed by
+# length class.
 source [file dirname [info script]]/../../flow/open.tcl
 source $flow_dir/$::env(LEVEL)_back.tcl
 read_db $::env(DB)
@@ -33,13 +35,16 @@ proc wire_caps {} {
   return $caps
 }
 
-estimate_parasitics -global_routing
+set estimate global_routing
+if {[info exists ::env(ESTIMATE)]} { set estimate $::env(ESTIMATE) }
+estimate_parasitics -$estimate
 set estimates [wire_caps]
 read_spef -corner slow $::env(SPEF)
 set extracted [wire_caps]
 
 set out [open $::env(OUT) w]
-set classes {{0 0.005} {0.005 0.02} {0.02 0.05} {0.05 10}}
+# Classes in the kit's capacitance unit: pF on IHP, fF on ASAP7
+set classes [dict get {sg13g2 {{0 0.005} {0.005 0.02} {0.02 0.05} {0.05 10}} asap7 {{0 1} {1 5} {5 20} {20 10000}}} $kit]
 foreach class $classes { dict set sums $class {0 0.0 0.0} }
 foreach name $nets estimate $estimates extraction $extracted {
   puts $out "$name $estimate $extraction"
@@ -52,7 +57,7 @@ foreach name $nets estimate $estimates extraction $extracted {
   }
 }
 close $out
-puts "estimate class (pF)   nets   extraction / estimate (sums)"
+puts "estimate class        nets   extraction / estimate (sums)"
 dict for {class sum} $sums {
   lassign $sum count sum_estimate sum_extraction
   if {$count == 0} { error "no net in the class $class" }
