@@ -157,19 +157,7 @@ proc eco_route {} {
 proc eco_repair {{repair {}}} {
   global block build hold_margin eco_setup_margin route_layer_adjustments route_end_iter
   remove_fillers
-
-  # The incremental global route must see the congestion of every net, or it gives the nets it reroutes
-  # guides through full regions, and the detailed router then detours them (0.07 pF became 0.31 pF on
-  # IHP). The whole design is global-routed first, keeping its detailed wires.
-  foreach adjustment $route_layer_adjustments {
-    set_global_routing_layer_adjustment {*}$adjustment
-  }
-  global_route
   set before [cell_states]
-  global_route -start_incremental
-  # The global router makes itself the resizer's parasitics source, and the resizer then rebuffered on global
-  # routes that the nets it had changed no longer had (RSZ-0074 in the IHP closing rounds).
-  est::set_parasitics_src placement
   split_clock_fanout
   # The tree's buffers are held and its clock gates are not resized, so that no clock net is rerouted: on
   # ASAP7, rerouted clock roots left up to 162 router markers against the supply rails that no repair round
@@ -207,7 +195,17 @@ proc eco_repair {{repair {}}} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental
+
+  # The whole design is global-routed after the repair, keeping the detailed wires of the nets not touched,
+  # so that the nets to reroute get guides around every other net: an incremental global route started
+  # before the repair gave them guides through full regions, and the detailed router then detoured them
+  # (0.07 pF became 0.31 pF on IHP). The repair runs with no global route in the session, because with one
+  # the resizer rebuffered on global routes that the nets it had just changed did not have (RSZ-0074 and
+  # GRT-0703 in the IHP closing rounds).
+  foreach adjustment $route_layer_adjustments {
+    set_global_routing_layer_adjustment {*}$adjustment
+  }
+  global_route
   eco_route
 }
 
