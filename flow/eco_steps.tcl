@@ -37,6 +37,19 @@ set corner_scale [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.8
 # rounds.
 set eco_window [dict get {asap7 3.0 sg13g2 15.0} $kit]
 
+# The pins of every signal net, to find nets that a repair joined or split without touching their cells
+# (a removed buffer joins its two nets)
+proc net_states {} {
+  set states {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set states [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]]
+  }
+  return $states
+}
+
 proc cell_states {} {
   set states {}
   foreach inst [$::block getInsts] {
@@ -158,6 +171,7 @@ proc eco_repair {{repair {}}} {
   global block build hold_margin eco_setup_margin route_layer_adjustments route_end_iter
   remove_fillers
   set before [cell_states]
+  set nets_before [net_states]
   split_clock_fanout
   # The tree's buffers are held and its clock gates are not resized, so that no clock net is rerouted: on
   # ASAP7, rerouted clock roots left up to 162 router markers against the supply rails that no repair round
@@ -190,6 +204,13 @@ proc eco_repair {{repair {}}} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
+  }
+  # So are the wires of every net whose pins changed: with no incremental global route to follow the
+  # repair's edits, a net joined by a removed buffer kept wires to only part of its pins, and the router
+  # stopped with DRT-0206 (checkConnectivity, "1 pin not visited") in the IHP ECO.
+  dict for {name pins} [net_states] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    dict set touched $name [$block findNet $name]
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -257,3 +257,38 @@ Sign-off of the fourth run
 The project's own checks pass 20 of 20 on the same database (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 57.6%, and nothing is drawn on TopMetal2.
 
 With the third run's ECO and the windowed ECO on it, this is the third well-founded attempt at setup on the fixed outline. Setup stays on the pending list at -0.235 ns, limited by single-strength cells on long generator nets that the ECO's resizer cannot buffer (``RSZ-0075``) and by the gap between global-route estimates and extraction on long nets. Open next steps: a tree stage that holds the pass-through branches to eight loads, and a route stage reached with more margin, then a new route.
+
+Fifth attempt: the ECO's own estimates
+--------------------------------------
+
+Reading the fourth run's ECO logs again showed why its resizer's figures did not hold after the reroute. Each of its repairs began with ``[WARNING EST-0027] no estimated parasitics. Using wire load models.``: the session read the extracted SPEF, but the resizer had no parasitics source, so every net that it made or changed, including the nets of every cell it resized, counted with no wire at all. The ECO's resizer read +0.031 ns where extraction after the reroute read -0.284 ns, and in the closing round it left buffering to nets whose wire it could not see.
+
+The changes, each on the routed database of the fourth run (route stage at 4a3aa4f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What the tool said
+     - Result
+   * - ``estimate_parasitics -placement`` before ``read_spef`` (commit 9198be6)
+     - ``[ERROR EST-0104] inconsistent parasitics state`` in ``repair_design`` (ASAP7 ECO)
+     - stopped
+   * - ``est::set_parasitics_src placement`` after ``read_spef`` (e9b9ad5); the SPEF stands for all unchanged nets
+     - ``RSZ-3006 Failed to insert buffer before loads``: a scan-enable net reached the ``SCE`` pin of a clock gate that the ECO held dont-touch
+     - stopped
+   * - clock gates kept from resizing by dont-use instead of held (348a4e6)
+     - the resizer read +0.121 ns (25 buffers, 73 cells sized up); after the reroute extraction read -0.309 ns
+     - closing round stopped with ``RSZ-0074``
+   * - slow-corner placement estimates scaled by 1.25 (97550d3)
+     - ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` in ``repair_timing``
+     - stopped
+   * - repair with no global route in the session, then a full global route for the reroute (da3423d)
+     - on a copy of the stopped closing round: -0.309 ns to +0.118 ns estimated, 23 buffers, 38 cells resized
+     - see below
+
+The ``-0.309 ns`` ECO ran through paths such as ``sample_ready`` to ``g_term[1].u_generator.state_q[21]``, where an ``sg13g2_nand3_1`` drives 0.087 pF to one buffer (1.28 ns). A comparison of the route stage's and the ECO's slow SPEF found only four nets grown by more than half (the two pass-through clock roots that now also drive the new twins, and two signal nets), so the gap lay in the resizer's estimates, not in detours. ``scripts/probes/wire_caps.tcl`` with ``ESTIMATE=placement`` on that layout put the slow corner's extraction at 1.09, 1.16, 1.24 and 1.28 times the placement estimate for nets below 0.005, to 0.02, to 0.05 and above 0.05 pF (2,496 nets; on the ASAP7 layout 0.96 and 0.98), and the ECO now scales the slow corner's placement estimates by 1.25 on IHP.
+
+The global router made itself the resizer's source: after ``global_route`` the resizer rebuffered along global routes, which the nets that it had changed in the same session no longer had (``RSZ-0074``, ``GRT-0703``). The ECO now repairs with no global route in the session and global-routes the whole design afterwards, keeping the detailed wires of the nets not touched.
+
+The pass-through clock fanout is mended in the same ECO. Each first-level buffer of the two pass-through trees drove 16 leaf buffers; it now keeps the eight nearest in x and a twin of its own cell, driven from the same root net, takes the other eight, so the trees keep their depth. On the fourth layout the split moved the pass-through registers' arrivals to between -0.173 and +0.032 ns of the clock's mean (from -0.073 to +0.188 ns), inside the 0.3 ns window.
