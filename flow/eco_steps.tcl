@@ -205,28 +205,35 @@ proc eco_repair {{repair {}}} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
-  # So are the wires of every net whose pins changed: with no incremental global route to follow the
-  # repair's edits, a net joined by a removed buffer kept wires to only part of its pins, and the router
-  # stopped with DRT-0206 (checkConnectivity, "1 pin not visited") in the IHP ECO.
+  # So are the wires of every net whose pins changed, such as a net joined by a removed buffer: without them,
+  # a net kept wires to only part of its pins, and the router stopped with DRT-0206 (checkConnectivity,
+  # "1 pin not visited") in the IHP ECO.
   dict for {name pins} [net_states] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
     dict set touched $name [$block findNet $name]
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
   puts "eco: [dict size $touched] nets rerouted"
 
-  # The whole design is global-routed after the repair, keeping the detailed wires of the nets not touched,
-  # so that the nets to reroute get guides around every other net: an incremental global route started
-  # before the repair gave them guides through full regions, and the detailed router then detoured them
-  # (0.07 pF became 0.31 pF on IHP). The repair runs with no global route in the session, because with one
-  # the resizer rebuffered on global routes that the nets it had just changed did not have (RSZ-0074 and
-  # GRT-0703 in the IHP closing rounds).
+  # The incremental global route starts from the guides in the database, which hold every net's global route,
+  # and reroutes only the nets that changed: each touched net is made dirty by reconnecting one of its pins.
+  # It starts only after the repair, because with global routes in the session the resizer rebuffered on
+  # routes that the nets it had just changed did not have (RSZ-0074 and GRT-0703 in the IHP closing rounds).
+  # A full global route after the repair instead, tried in one IHP ECO, gave new guides to every net, and 11
+  # rerouted nets grew by more than half (one from 0.005 to 0.092 pF), where the incremental route grew none.
   foreach adjustment $route_layer_adjustments {
     set_global_routing_layer_adjustment {*}$adjustment
   }
-  global_route
+  global_route -start_incremental
+  foreach net [dict values $touched] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} { error "touched net [$net getName] has no instance pin" }
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set unguided [lmap net [dict values $touched] { if {[llength [$net getGuides]]} continue; $net getName }]
+  puts "eco: [llength $unguided] rerouted nets without guides [lrange $unguided 0 4]"
   eco_route
 }
 
