@@ -148,7 +148,10 @@ proc eco_route {} {
     utl::teeStringBegin
     set failed [catch {route_with_repair $build/reports/eco_drc.rpt $route_end_iter 3} message]
     set text [utl::teeStringEnd]
-    if {!$failed} return
+    if {!$failed} {
+      check_routed
+      return
+    }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
     foreach {- pin} $pins {
@@ -232,9 +235,58 @@ proc eco_repair {{repair {}}} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  set unguided [lmap net [dict values $touched] { if {[llength [$net getGuides]]} continue; $net getName }]
-  puts "eco: [llength $unguided] rerouted nets without guides [lrange $unguided 0 4]"
+  # The incremental route gave no guides to some short nets that the repair had made (46 of 776 touched nets
+  # in an IHP probe, all new nets of two to four pins within a few gcells), and a second pass gave none
+  # either. Those nets get guides over their pins' box, widened by a gcell, on the three lowest routing layers.
+  set unguided [lmap net [dict values $touched] { if {[llength [$net getGuides]]} continue; set net }]
+  guide_over_pins $unguided
+  puts "eco: [llength $unguided] rerouted nets given guides over their pins"
   eco_route
+}
+
+# Guides over the pins of each net, widened by one gcell and aligned to the gcell grid
+proc guide_over_pins {nets} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set layers {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [llength $layers] < 3} { lappend layers $layer }
+  }
+  foreach net $nets {
+    set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+    if {[llength $boxes] < 2} { error "net [$net getName] has fewer than two pins to guide" }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    # The grid line below the box's low edge and one more below it, and the same above its high edge
+    set below [llength [lmap x $xs { if {$x <= $x0} { set x } else continue }]]
+    set gx0 [lindex $xs [expr {max(0, $below - 2)}]]
+    set below [llength [lmap y $ys { if {$y <= $y0} { set y } else continue }]]
+    set gy0 [lindex $ys [expr {max(0, $below - 2)}]]
+    set above [llength [lmap x $xs { if {$x >= $x1} { set x } else continue }]]
+    set gx1 [lindex $xs [expr {min([llength $xs] - 1, [llength $xs] - $above + 1)}]]
+    set above [llength [lmap y $ys { if {$y >= $y1} { set y } else continue }]]
+    set gy1 [lindex $ys [expr {min([llength $ys] - 1, [llength $ys] - $above + 1)}]]
+    foreach layer $layers {
+      set box [odb::Rect]
+      $box init $gx0 $gy0 $gx1 $gy1
+      if {[odb::dbGuide_create $net $layer $layer $box 0] eq "NULL"} { error "no guide made for [$net getName]" }
+    }
+  }
+}
+
+# Every signal net with two or more pins has wires after routing
+proc check_routed {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  if {[llength $open]} { error "[llength $open] nets have no wires after routing: [lrange $open 0 4]" }
 }
 
 # Detailed routing can break antenna rules that held at global route, so diodes are added and routed until none is left.
