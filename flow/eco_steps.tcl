@@ -36,6 +36,12 @@ set corner_scale [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.8
 # buffers, and 162 router markers between rerouted clock nets and the supply rails stayed through the repair
 # rounds.
 set eco_window [dict get {asap7 3.0 sg13g2 15.0} $kit]
+# Where the global route of the ECO starts. On ASAP7 the whole design is global-routed before the repair and the
+# changed nets follow by the incremental route (flow at d1e7e10, whose ECO routed to no marker); started after
+# the repair from the database's guides, its rerouted hold buffers left 324 markers between clock nets and the
+# supply rails through every repair round. On IHP the route starts after the repair: with global routes in the
+# session, the resizer's setup repair stopped with RSZ-0074 and GRT-0703.
+set eco_route_first [dict get {asap7 1 sg13g2 0} $kit]
 
 # The pins of every signal net, to find nets that a repair joined or split without touching their cells
 # (a removed buffer joins its two nets)
@@ -173,6 +179,13 @@ proc eco_route {} {
 proc eco_repair {{repair {}}} {
   global block build hold_margin eco_setup_margin route_layer_adjustments route_end_iter
   remove_fillers
+  if {$::eco_route_first} {
+    foreach adjustment $route_layer_adjustments {
+      set_global_routing_layer_adjustment {*}$adjustment
+    }
+    global_route
+    global_route -start_incremental
+  }
   set before [cell_states]
   set nets_before [net_states]
   split_clock_fanout
@@ -223,10 +236,12 @@ proc eco_repair {{repair {}}} {
   # routes that the nets it had just changed did not have (RSZ-0074 and GRT-0703 in the IHP closing rounds).
   # A full global route after the repair instead, tried in one IHP ECO, gave new guides to every net, and 11
   # rerouted nets grew by more than half (one from 0.005 to 0.092 pF), where the incremental route grew none.
-  foreach adjustment $route_layer_adjustments {
-    set_global_routing_layer_adjustment {*}$adjustment
+  if {!$::eco_route_first} {
+    foreach adjustment $route_layer_adjustments {
+      set_global_routing_layer_adjustment {*}$adjustment
+    }
+    global_route -start_incremental
   }
-  global_route -start_incremental
   foreach net [dict values $touched] {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} { error "touched net [$net getName] has no instance pin" }
