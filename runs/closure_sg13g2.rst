@@ -284,11 +284,17 @@ The changes, each on the routed database of the fourth run (route stage at 4a3aa
      - ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` in ``repair_timing``
      - stopped
    * - repair with no global route in the session, then a full global route for the reroute (da3423d)
-     - on a copy of the stopped closing round: -0.309 ns to +0.118 ns estimated, 23 buffers, 38 cells resized
+     - on a copy of the stopped closing round the repair ran through, -0.309 ns to +0.118 ns estimated (23 buffers, 38 cells resized); in the ECO, ``[ERROR DRT-0206] checkConnectivity error`` (``_069294_ 1 pin not visited``)
+     - stopped
+   * - nets whose pins the repair changed are rerouted too, such as a net joined by a removed buffer (845d5bf)
+     - the resizer read +0.121 ns (35 buffers, 95 cells sized up, 1,014 nets rerouted); extraction read -0.730 ns, and 11 rerouted nets had grown by more than half (``_017727_`` from 0.005 to 0.092 pF)
+     - worse than the fourth run's ECO
+   * - the full global route replaced by an incremental one started after the repair from the database's guides, each touched net made dirty by reconnecting a pin (8f822bb)
+     - a probe on the ASAP7 routed database: 498 touched nets rerouted, all with guides, in a second
      - see below
 
 The ``-0.309 ns`` ECO ran through paths such as ``sample_ready`` to ``g_term[1].u_generator.state_q[21]``, where an ``sg13g2_nand3_1`` drives 0.087 pF to one buffer (1.28 ns). A comparison of the route stage's and the ECO's slow SPEF found only four nets grown by more than half (the two pass-through clock roots that now also drive the new twins, and two signal nets), so the gap lay in the resizer's estimates, not in detours. ``scripts/probes/wire_caps.tcl`` with ``ESTIMATE=placement`` on that layout put the slow corner's extraction at 1.09, 1.16, 1.24 and 1.28 times the placement estimate for nets below 0.005, to 0.02, to 0.05 and above 0.05 pF (2,496 nets; on the ASAP7 layout 0.96 and 0.98), and the ECO now scales the slow corner's placement estimates by 1.25 on IHP.
 
-The global router made itself the resizer's source: after ``global_route`` the resizer rebuffered along global routes, which the nets that it had changed in the same session no longer had (``RSZ-0074``, ``GRT-0703``). The ECO now repairs with no global route in the session and global-routes the whole design afterwards, keeping the detailed wires of the nets not touched.
+The global router made itself the resizer's source: after ``global_route`` the resizer rebuffered along global routes, which the nets that it had changed in the same session no longer had (``RSZ-0074``, ``GRT-0703``). The ECO now repairs with no global route in the session. A full global route after the repair gave every net new guides and detoured rerouted nets, so the reroute is an incremental global route started after the repair: it loads every net's route from the guides in the database, and each touched net is made dirty by reconnecting one of its pins.
 
 The pass-through clock fanout is mended in the same ECO. Each first-level buffer of the two pass-through trees drove 16 leaf buffers; it now keeps the eight nearest in x and a twin of its own cell, driven from the same root net, takes the other eight, so the trees keep their depth. On the fourth layout the split moved the pass-through registers' arrivals to between -0.173 and +0.032 ns of the clock's mean (from -0.073 to +0.188 ns), inside the 0.3 ns window.
