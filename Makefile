@@ -105,11 +105,28 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 $(BUILD)/route_slow.spef: $(BUILD)/rcx.stamp
 	$(call run,rcx,openroad -no_init -exit flow/rcx.tcl)
 
-# Up to two closing rounds follow, each only where the round before left setup or hold negative.
+# Up to two closing rounds follow, each only where the round before left setup or hold negative. A round that
+# stops with a crash, which its own error handling cannot catch (signal 11 in the resizer on IHP), leaves the
+# outputs of the round before, kept aside while it runs.
+ECO_OUTPUTS = final.odb final.def final_slow.spef final_fast.spef
+define round
+	@echo "$(LEVEL): eco_round_$(1)"
+	@for f in $(ECO_OUTPUTS); do cp $(BUILD)/$$f $(BUILD)/$$f.before_round; done
+	@start=$$(date +%s); \
+	if ROUND=$(1) $(TOOL_ENV) openroad -no_init -exit flow/eco_close.tcl > $(BUILD)/logs/eco_round_$(1).log 2>&1; then \
+	  echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/logs/eco_round_$(1).seconds; \
+	else \
+	  status=$$?; \
+	  for f in $(ECO_OUTPUTS); do mv $(BUILD)/$$f.before_round $(BUILD)/$$f; done; \
+	  echo "eco round $(1): STOPPED with exit status $$status; the outputs of the round before are kept" | \
+	    tee -a $(BUILD)/logs/eco_round_$(1).log >> $(BUILD)/reports/eco_round_$(1).txt; \
+	fi; rm -f $(BUILD)/*.before_round
+endef
+
 $(BUILD)/final.odb: $(BUILD)/eco.stamp
 	$(call run,eco,openroad -no_init -exit flow/eco.tcl)
-	$(call run,eco_round_1,ROUND=1 openroad -no_init -exit flow/eco_close.tcl)
-	$(call run,eco_round_2,ROUND=2 openroad -no_init -exit flow/eco_close.tcl)
+	$(call round,1)
+	$(call round,2)
 	@grep -h "^eco round" $(BUILD)/logs/eco_round_*.log
 
 # The ECO writes the DEF beside the database. A rule without a recipe is not dated again after its
