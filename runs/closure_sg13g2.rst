@@ -290,11 +290,63 @@ The changes, each on the routed database of the fourth run (route stage at 4a3aa
      - the resizer read +0.121 ns (35 buffers, 95 cells sized up, 1,014 nets rerouted); extraction read -0.730 ns, and 11 rerouted nets had grown by more than half (``_017727_`` from 0.005 to 0.092 pF)
      - worse than the fourth run's ECO
    * - the full global route replaced by an incremental one started after the repair from the database's guides, each touched net made dirty by reconnecting a pin (8f822bb)
-     - a probe on the ASAP7 routed database: 498 touched nets rerouted, all with guides, in a second
-     - see below
+     - a probe on the ASAP7 routed database: 498 touched nets rerouted, all with guides, in a second; in the IHP ECO 97 new nets of the repair got no guides, and the router left them unrouted without a message
+     - unrouted nets
+   * - nets left without guides get guides over their pins' box on the three lowest routing layers, and the ECO fails on any net left without wires (0090492)
+     - the fifth run below
+     - -
 
 The ``-0.309 ns`` ECO ran through paths such as ``sample_ready`` to ``g_term[1].u_generator.state_q[21]``, where an ``sg13g2_nand3_1`` drives 0.087 pF to one buffer (1.28 ns). A comparison of the route stage's and the ECO's slow SPEF found only four nets grown by more than half (the two pass-through clock roots that now also drive the new twins, and two signal nets), so the gap lay in the resizer's estimates, not in detours. ``scripts/probes/wire_caps.tcl`` with ``ESTIMATE=placement`` on that layout put the slow corner's extraction at 1.09, 1.16, 1.24 and 1.28 times the placement estimate for nets below 0.005, to 0.02, to 0.05 and above 0.05 pF (2,496 nets; on the ASAP7 layout 0.96 and 0.98), and the ECO now scales the slow corner's placement estimates by 1.25 on IHP.
 
 The global router made itself the resizer's source: after ``global_route`` the resizer rebuffered along global routes, which the nets that it had changed in the same session no longer had (``RSZ-0074``, ``GRT-0703``). The ECO now repairs with no global route in the session. A full global route after the repair gave every net new guides and detoured rerouted nets, so the reroute is an incremental global route started after the repair: it loads every net's route from the guides in the database, and each touched net is made dirty by reconnecting one of its pins.
 
-The pass-through clock fanout is mended in the same ECO. Each first-level buffer of the two pass-through trees drove 16 leaf buffers; it now keeps the eight nearest in x and a twin of its own cell, driven from the same root net, takes the other eight, so the trees keep their depth. On the fourth layout the split moved the pass-through registers' arrivals to between -0.173 and +0.032 ns of the clock's mean (from -0.073 to +0.188 ns), inside the 0.3 ns window.
+The pass-through clock fanout is mended in the tree stage (``flow/clock_fanout.tcl``, called after ``clock_tree_synthesis``) and checked again in the ECO. Each first-level buffer of the two pass-through trees drove 16 leaf buffers; it now keeps the eight nearest in x and a twin of its own cell, driven from the same root net, takes the other eight, so the trees keep their depth. On the fourth layout, tried in the ECO, the split moved the pass-through registers' arrivals to between -0.173 and +0.032 ns of the clock's mean (from -0.073 to +0.188 ns), inside the 0.3 ns window.
+
+On ASAP7 the incremental route started after the repair left 324 router markers through every repair round of its ECO, Metal1 and Metal2 spacing between the supply rails and the rerouted clock roots of the table entries (``net:VDD net:clknet_0_g_term\[0\].u_table.entry\[3\].entry_clk``), the markers that the ASAP7 rerun had left once before. ASAP7 therefore global-routes the whole design before its repair again, as at d1e7e10 (``eco_route_first`` in ``flow/eco_steps.tcl``); its repair adds only hold buffers.
+
+Fifth run: from a clean checkout
+--------------------------------
+
+The fifth run was built by ``make signoff SIGNOFF_ARGS=--record`` in a clean worktree of the flow with the tree-stage split and the route stage's marker repair reading escaped names (both levels rerun from synthesis). The ECO scripts changed while it ran, as the changes above were found, so each level's ECO stage was run again by ``make gds LEVEL=...`` in the same worktree; every earlier stage ran once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Note
+   * - placement
+     - -0.075
+     - +0.047
+     - identical to the fourth run
+   * - clock tree
+     - +0.013
+     - +0.038
+     - ``clock buffer clkbuf_1_0_0_u_pass_through.out_clk drove 16 loads (limit 8), now 8 with 1 twins``, and so for the other three; no fanout violation left on a clock net
+   * - global route
+     - +0.152
+     - -0.038
+     - no overflow; Metal2 60.6%, Metal3 56.5%, Metal4 41.0%, Metal5 27.5%
+   * - detailed route
+     - -0.904 (-1.394 with the slow corner's 1.12 scale)
+     - -0.104
+     - 2,243 s, no marker; the worst path is a ring-to-sample crossing whose ``sg13g2_nor2_1`` drives 0.133 pF to one load 142 um away
+   * - ECO
+     - -0.151
+     - +0.043
+     - the resizer read +0.121 ns (34 buffers, 116 cells sized up, 44 pin swaps, 49 hold buffers); 205 cells changed, 1,267 nets rerouted, 97 given guides over their pins; 4,905 markers in the first pass, none at the end; 1,748 s
+   * - closing round 1
+     - -0.098
+     - +0.044
+     - 7 buffers, 30 cells sized up, 21 pin swaps; 241 nets rerouted; 1,500 s
+   * - closing round 2
+     - -
+     - -
+     - stopped at its first move with signal 11 (``grt::GlobalRouter::addDirtyNet`` from ``dbITerm::disconnect`` in ``rsz::SwapPinsMove``); make then deleted ``final.odb``
+
+The same signal 11 stopped the first closing round of the other ECO run of this session, on the fourth run's routed database. The first round's database was read back from the DEF that it had written beside it (112,117 instances, 51,324 nets, both fence regions), which is the layout signed off below. A round that crashes now leaves the outputs of the round before (commit 1fd29b6).
+
+After the first closing round the worst path runs from ``stage_band[1]`` to ``g_term[0].u_generator.staged[12]``, through an ``sg13g2_a22oi_1`` that drives 0.127 pF to one buffer (1.34 ns). A driver-buffering ECO on the read-back database, the probe's method run as a stage (four drivers buffered, 37 nets rerouted after a full and an incremental global route), met 931 router markers in its first pass and kept 258 after eight iterations; so many markers from 37 rerouted nets point at the DEF read-back rather than at the change, and it was stopped and not kept.
+
+The cells fill 732,036 um2, 57.7% of the core.
