@@ -205,3 +205,37 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0
      - 4,819
      - Routing hsc_asap7
+   * - ECO reworks on the fourth run's routed database (parasitics source, clock fanout split, reroute variants)
+     - hsc_sg13g2
+     - 9198be6 to 6c7fbb4
+     - ECO, closing rounds stopped
+     - -0.309 ns, -0.730 ns and -0.335 ns (flow's extraction, three variants)
+     - -
+     - +0.044 ns
+     - none
+     - 0 router markers
+     - -
+     - Closure of hsc_sg13g2 at its fixed outline
+   * - fifth run from a clean worktree: route, ECO, first closing round, full sign-off
+     - hsc_sg13g2
+     - dabfedd to the route; ECO at 652e3e5
+     - sign-off, SIGNOFF OPEN (slack)
+     - -0.098 ns
+     - -0.098 ns
+     - +0.044 ns
+     - none
+     - 0 router markers; DRC clean
+     - 732,036
+     - Closure of hsc_sg13g2 at its fixed outline
+   * - fifth run from a clean worktree: route and ECO
+     - hsc_asap7
+     - dabfedd to the route; ECO at 652e3e5 and 53dcfae
+     - ECO, stopped with 324 router markers
+     - +67.5 ps (route stage)
+     - 0
+     - +5.9 ps
+     - none
+     - 324 router markers after the ECO
+     - -
+     - Routing hsc_asap7
+

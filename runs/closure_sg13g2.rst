@@ -280,19 +280,19 @@ The changes, each on the routed database of the fourth run (route stage at 4a3aa
    * - clock gates kept from resizing by dont-use instead of held (348a4e6)
      - the resizer read +0.121 ns (25 buffers, 73 cells sized up); after the reroute extraction read -0.309 ns
      - closing round stopped with ``RSZ-0074``
-   * - slow-corner placement estimates scaled by 1.25 (97550d3)
+   * - slow-corner placement estimates scaled by 1.25 (89fa70d)
      - ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` in ``repair_timing``
      - stopped
-   * - repair with no global route in the session, then a full global route for the reroute (da3423d)
+   * - repair with no global route in the session, then a full global route for the reroute (81fb223)
      - on a copy of the stopped closing round the repair ran through, -0.309 ns to +0.118 ns estimated (23 buffers, 38 cells resized); in the ECO, ``[ERROR DRT-0206] checkConnectivity error`` (``_069294_ 1 pin not visited``)
      - stopped
-   * - nets whose pins the repair changed are rerouted too, such as a net joined by a removed buffer (845d5bf)
+   * - nets whose pins the repair changed are rerouted too, such as a net joined by a removed buffer (46e7a84)
      - the resizer read +0.121 ns (35 buffers, 95 cells sized up, 1,014 nets rerouted); extraction read -0.730 ns, and 11 rerouted nets had grown by more than half (``_017727_`` from 0.005 to 0.092 pF)
      - worse than the fourth run's ECO
-   * - the full global route replaced by an incremental one started after the repair from the database's guides, each touched net made dirty by reconnecting a pin (8f822bb)
+   * - the full global route replaced by an incremental one started after the repair from the database's guides, each touched net made dirty by reconnecting a pin (6c7fbb4)
      - a probe on the ASAP7 routed database: 498 touched nets rerouted, all with guides, in a second; in the IHP ECO 97 new nets of the repair got no guides, and the router left them unrouted without a message
      - unrouted nets
-   * - nets left without guides get guides over their pins' box on the three lowest routing layers, and the ECO fails on any net left without wires (0090492)
+   * - nets left without guides get guides over their pins' box on the three lowest routing layers, and the ECO fails on any net left without wires (652e3e5)
      - the fifth run below
      - -
 
@@ -350,3 +350,17 @@ The same signal 11 stopped the first closing round of the other ECO run of this 
 After the first closing round the worst path runs from ``stage_band[1]`` to ``g_term[0].u_generator.staged[12]``, through an ``sg13g2_a22oi_1`` that drives 0.127 pF to one buffer (1.34 ns). A driver-buffering ECO on the read-back database, the probe's method run as a stage (four drivers buffered, 37 nets rerouted after a full and an incremental global route), met 931 router markers in its first pass and kept 258 after eight iterations; so many markers from 37 rerouted nets point at the DEF read-back rather than at the change, and it was stopped and not kept.
 
 The cells fill 732,036 um2, 57.7% of the core.
+
+Sign-off of the fifth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hsc_sg13g2.toml -j 4 --record`` on the first closing round's layout ended ``SIGNOFF OPEN``, with 27 checks passed and only ``slack`` open (``excerpts/hsc_sg13g2_fifth_signoff_summary.txt``):
+
+- ``slack`` open: setup -0.098 ns at the slow corner on one of 7,377 endpoints, the same figure as the flow's extraction (``excerpts/hsc_sg13g2_fifth_signoff_worst_setup.txt``). Hold passes at +0.044 ns (``excerpts/hsc_sg13g2_fifth_signoff_worst_hold.txt``), and mode shift passes (+16.39 ns setup).
+- ``electrical`` passes 19 of 19: no pin is over its fanout limit, the pass-through clock trees included.
+- ``clocks`` passes: clock-pin slew 132.5 ps against 150 ps, port registers within 0.236 ns of the mean against 0.3 ns.
+- DRC, LVS, antennas, IR drop (0.12%), power (33.5 mW), bench, coverage, mutants, equivalence, crossings and the rest pass; ``record`` wrote its figures to ``runs/signoff.csv``.
+
+The project's own checks pass 20 of 20 on the same database (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 57.7%, and nothing is drawn on TopMetal2.
+
+With the third run's ECO, the windowed ECO and the fourth run, this is the fourth well-founded attempt at setup on the fixed outline. It missed by 0.098 ns on one path, against 0.235 ns on eight. What limits it: nets that detailed routing makes several times longer than global routing counted, in the two crowded regions of the layout, driven by single-strength cells, and closing rounds that stop with signal 11 in the resizer.

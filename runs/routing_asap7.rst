@@ -171,3 +171,15 @@ The ECO then read +57.2 ps of setup and +6.8 ps of hold, with no slew or capacit
 The project's own checks pass 19 of 19 on it. ``excerpts/hsc_asap7_own_checks.txt``, ``excerpts/hsc_asap7_final_worst_setup.txt`` and ``excerpts/hsc_asap7_final_worst_hold.txt`` now hold the rerun's figures and paths.
 
 The ECO was run with the closing-round script of commit 8a9e763; commit b9156ee changed only how a round that stops on an error ends, and no round ran here. A rebuild with make reruns the ECO stage, since its inputs changed.
+
+Fifth run
+---------
+
+The fifth run rebuilt ``hsc_asap7`` from synthesis in a clean worktree with the current flow (tree stage and route stage at dabfedd). Placement came out identical again; the tree stage gave 271 clock inverters (267 and 269 in the two runs before). The route stage read +67.5 ps of setup and +5.9 ps of hold, with no marker, in 1,845 s.
+
+Its ECO added 52 hold buffers and rerouted 175 nets, and did not route clean:
+
+- With the reroute started after the repair from the database's guides (the IHP method, commit 652e3e5), the router stopped twice with ``DRT-1231`` on untouched pins (``u_ring_target.response_data\[40\]$_DFF_P_/SE``, then ``g_term\[1\].u_table.entry\[2\].value\[19\]$_DFF_P_/SE``), and after the retries 324 markers stayed through the repair rounds: 306 Metal Spacing, 9 shorts and 9 end-of-line and cut rules, 232 of them against ``VDD`` or ``VSS`` and most of the rest against rerouted clock roots of the table entries (``clknet_0_g_term\[0\].u_table.entry\[3\].entry_clk``).
+- With the whole design global-routed before the repair again (commit 53dcfae, as at d1e7e10), the same two stops came, and 324 markers were left after the first repair round, when the run was stopped.
+
+The signed-off ASAP7 layout therefore stays the rerun's above. Not tried: the ECO with the tree's clock gates held again, which the rerun had, since the fifth run's ECO changed both that and the route.

@@ -16,16 +16,16 @@ hsc_asap7,timed_endpoints,15116
 hsc_asap7,wire_length_um,171397
 hsc_sg13g2,bench_latency_cycles,6
 hsc_sg13g2,bench_samples_per_clock,1
-hsc_sg13g2,cell_area_um2,730200
+hsc_sg13g2,cell_area_um2,732036
 hsc_sg13g2,core_area_um2,1.26784e+06
 hsc_sg13g2,die_area_um2,1.317e+06
 hsc_sg13g2,excepted_endpoints,5052
 hsc_sg13g2,exceptions,18
-hsc_sg13g2,hold_slack_ns,0.036303
+hsc_sg13g2,hold_slack_ns,0.044172
 hsc_sg13g2,max_delays_ns,46.024
 hsc_sg13g2,period_ns,6.024
-hsc_sg13g2,power_mw,33.4296
-hsc_sg13g2,setup_slack_ns,-0.23516
+hsc_sg13g2,power_mw,33.5195
+hsc_sg13g2,setup_slack_ns,-0.098136
 hsc_sg13g2,synth_cells,81146
 hsc_sg13g2,timed_endpoints,15116
-hsc_sg13g2,wire_length_um,2.75551e+06
+hsc_sg13g2,wire_length_um,2.75763e+06

@@ -4,50 +4,48 @@ Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each s
 
 ![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_asap7` block (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the fourth run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
+The picture is the routed `hsc_asap7` block (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the fifth run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
 
 ## Status
 
-- **hsc_asap7 is signed off.** `signoff run signoff/hsc_asap7.toml --record` on the layout rebuilt from placement with the current flow ends `SIGNOFF PASS`, with 27 checks passed and 7 not applicable. The project's own checks pass 19 of 19. Stages up to the route ran at commit 4a3aa4f and the ECO at d1e7e10 (runs, Routing hsc_asap7, section Rerun from placement); `runs/signoff.csv` holds the recorded figures. The earlier sign-off of the layout built at d44dc5a passed with nearly the same figures.
-- **hsc_sg13g2 is not signed off.** The full `signoff run signoff/hsc_sg13g2.toml --record` on the fourth routed run ends `SIGNOFF FAIL`: 26 checks pass (DRC, LVS, antennas, IR, power, bench, coverage, mutants, equivalence, crossings, clocks and the rest), setup misses by 0.235 ns at the slow corner on 8 of 7,377 endpoints (`slack`, open under `signoff/pending`), and `electrical` fails on four pass-through clock buffers with a fanout of 16 against the cells' limit of 8. Hold passes (+0.036 ns) and the cells fill 57.6% of the fixed outline. This is the third attempt at IHP timing closure on the fixed outline (third run with its ECO, the same ECO with legalization held to windows around its changes, and the fourth run with its area and margin changes), so setup stays on the pending list with its best figure (runs, Closure of hsc_sg13g2).
+- **hsc_asap7 is signed off**, on the layout of the rerun from placement (stages to the route at commit 4a3aa4f, ECO at d1e7e10): `signoff run signoff/hsc_asap7.toml --record` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable, and the project's own checks passed 19 of 19 (runs, Routing hsc_asap7, section Rerun from placement). The flow has changed since in the tree stage, the route stage's marker repair and the ECO, so a rebuild of `hsc_asap7` from the current scripts reruns from the tree stage. The fifth run of the current flow did not give a new ASAP7 layout: its ECO left 324 router markers (open items).
+- **hsc_sg13g2 is not signed off.** The fifth run, built from a clean worktree of the current flow, ends `SIGNOFF OPEN`: 27 checks pass and only `slack` is open (runs, Closure of hsc_sg13g2, section Fifth run). Setup misses by 0.098 ns at the slow corner on one of 7,377 endpoints (`stage_band[1]` to `g_term[0].u_generator.staged[12]`, through an `sg13g2_a22oi_1` driving 0.127 pF), listed in `signoff/pending`. The fanout of the pass-through clock trees, which failed `electrical` on the fourth run, now passes: the tree stage splits each first-level buffer that drove 16 loads into two of eight. Hold passes at +0.044 ns, mode shift passes, and the cells fill 57.7% of the fixed outline. This is the fourth attempt at IHP setup on the fixed outline, and setup stays on the pending list with its best figure.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- CI (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 5217e8d. Later commits change only this README.
+- CI (`.ci/run`, which runs `make ci`) passed CIFIGURE.
 
 Figures come from the runs named in each row. The README's own commit is the one that follows those runs.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack (open), electrical | full sign-off of each level's current layout (ASAP7 rerun; IHP fourth run) |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN: slack | full sign-off of each level's current layout (ASAP7 rerun at d1e7e10; IHP fifth run) |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | same |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | passed | passed | same; also in CI |
 | Mutants caught | 85% of 30, 70% of 20 | passed | passed | same; also in CI |
-| Setup slack, func, slow corner | at least 0 | +57.2 ps | -0.235 ns (8 endpoints) | same |
-| Hold slack, worst corner | at least 0 | +6.8 ps (FF) | +0.036 ns (fast) | same |
-| Setup and hold, mode shift | at least 0 | +4.27 ns, +6.8 ps | +16.43 ns, +0.036 ns | same |
-| Clock-pin slew at typical | 60 ps / 150 ps | 19.7 ps | 133.5 ps | same |
-| Fanout at most the cells' limit | 8 on IHP | passed | 16 at four pass-through clock buffers | same |
-| Utilization after routing | 53% to 58% | 55.9% | 57.6% | own layout check on the same layouts |
+| Setup slack, func, slow corner | at least 0 | +57.2 ps | -0.098 ns (1 endpoint) | same |
+| Hold slack, worst corner | at least 0 | +6.8 ps (FF) | +0.044 ns (fast) | same |
+| Setup and hold, mode shift | at least 0 | +4.27 ns, +6.8 ps | +16.39 ns, +0.044 ns | same |
+| Clock-pin slew at typical | 60 ps / 150 ps | 19.7 ps | 132.5 ps | same |
+| Fanout at most the cells' limit | 8 on IHP | passed | passed | same |
+| Utilization after routing | 53% to 58% | 55.9% | 57.7% | own layout check on the same layouts |
 | Scan flip-flops, chains | all, 8 | all, 8 chains shift | all, 8 chains shift | own scan shift simulation |
 | SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 65.8% | one Vt | own layout check |
 | Static IR drop | 2% / 3% | 0.33% | 0.12% | full sign-off |
-| Power on the workload | reported | 7.71 mW | 33.4 mW | same |
+| Power on the workload | reported | 7.71 mW | 33.5 mW | same |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
 | TopMetal2 drawn (IHP) | none | - | none | own check |
 | Router markers | 0 | 0 | 0 after the ECO | ECO stages |
-| Cells other than fill | planned 33,000 / 48,000 | 35,338 logic cells (Vt count) | 51,744 instances, 460 of them antenna diodes | own layout check; ECO report |
+| Cells other than fill | planned 33,000 / 48,000 | 35,338 logic cells (Vt count) | 112,117 instances with fill and antenna diodes | own layout check; ECO report |
 
 ## Open items
 
-- **hsc_sg13g2 setup, -0.235 ns on 8 endpoints.** The fourth run reached the route stage at -0.412 ns (-0.869 ns with the slow corner's capacitance scale), since global-route estimates of long nets are 1.25 to 1.4 times below extraction. The ECO, now legalizing only near its changes, took it to -0.284 ns with 551 nets rerouted (the third run's ECO had rerouted 1,731 and ended at -2.707 ns), and one closing round to -0.235 ns. The worst paths run through single-strength cells driving long nets (an `sg13g2_xnor2_1` into 0.066 pF), which the resizer could not buffer in its incremental mode (`RSZ-0075`); the second closing round stopped with `RSZ-0074`. A trial that buffered those drivers itself (`scripts/probes/eco_fix_trial.tcl`) left 256 router markers and was stopped. Not tried: a larger setup margin at global route, or estimates calibrated for long nets only.
-- **hsc_sg13g2 fanout of 16** at `clkbuf_1_*_0_u_pass_through.out_clk` and `.stage_clk`, the first branch level of the pass-through clock trees in the fenced bands, against the cells' limit of 8. It has been there since the bands were added in the third run and needs a change to the tree stage and a new route.
-- The IHP layout's database was read back from the DEF that the ECO's first closing round wrote, because make deleted `final.odb` when the second round stopped on an error. A round that stops now leaves the last saved database (commit b9156ee). The IHP ECO ran with the ECO scripts of commit 8a9e763; the later commits add the hold on clock cells (the IHP ECO resized none) and the ASAP7 window, so a rebuild reruns the ECO stage.
-- The route stage's marker repair reads escaped net names wrongly, so one marker on a clock net stayed through its three repair rounds in the fourth IHP run; the ECO reads them correctly and cleared it. The route stage keeps the old reading until it is next rerun, since changing it reruns both levels' routes.
-- The clock tree stage of `hsc_asap7` did not repeat exactly from an identical placement (269 clock inverters against 267), so a rebuild does not reproduce a layout bit for bit.
+- **hsc_sg13g2 setup, -0.098 ns on one endpoint.** The fifth run reached the route stage at -0.904 ns (-1.394 ns with the slow corner's capacitance scale): detailed routing gives some nets far more capacitance than global routing counted (an `sg13g2_nor2_1` drives 0.133 pF to a load 142 um away), in two crowded regions of the layout (`runs/pictures/hsc_sg13g2_routed.png`). The reworked ECO took it to -0.151 ns and its first closing round to -0.098 ns; the second closing round stopped with signal 11 in the resizer (`grt::GlobalRouter::addDirtyNet` from a pin swap), as did a closing round in the other ECO run of this session. The layout is the first round's, read back from its DEF. Not tried: a route stage reached with those regions spread (placement density or padding), and a closing round on a database that was not read back from DEF (a driver-buffering round on the read-back database kept 258 router markers).
+- **The ECO reworks of this session** (runs, Closure of hsc_sg13g2, section Fifth attempt): the resizer had no parasitics source in the ECO (`EST-0027`) and counted every net it changed with no wire; it now estimates them from placement, scaled on IHP to the slow corner's extraction, repairs with no global route in the session, and reroutes the touched nets by an incremental global route from the database's guides. Short new nets that this route leaves without guides get guides over their pins, and the stage fails on a net left without wires (97 such nets had been left unrouted without a message). A closing round that crashes now keeps the outputs of the round before. The IHP ECO of the fifth run ran with `flow/eco_steps.tcl` at 652e3e5; the later change adds only the ASAP7 branch (global route before the repair, `eco_route_first`), but the file's content changed, so make would rerun the IHP ECO stage.
+- **hsc_asap7 on the current flow.** The fifth run rebuilt `hsc_asap7` from synthesis; its tree stage gave 271 clock inverters (267 and 269 before, so the stage still does not repeat exactly), and its route had +67.5 ps. Its ECO (52 hold buffers, 175 nets rerouted) left 324 router markers through the repair rounds, Metal1 and Metal2 spacing between the supply rails and rerouted clock roots of the table entries, and the router stopped twice on pins without access (`DRT-1231`), with the reroute started either after or before the repair. It was stopped, and the signed-off ASAP7 layout stays the one built at 4a3aa4f and d1e7e10.
+- **`make signoff` has not run end to end.** The fifth run began as `make signoff SIGNOFF_ARGS=--record` in a clean worktree; each level's ECO stage was rerun there as its scripts changed, and `hsc_sg13g2` was signed off from `build/` after the stage's crash and the DEF read-back above.
 - Leakage recovery on ASAP7 is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
-- The hand-off views (`make views`) were written for both current layouts from `build/`, with make told to take the databases as up to date (`make -o`), since their ECO stage's inputs have changed since they ran; the port check in the views stage passed on both (393 signal ports in the LEF and the three timing models).
-- `make signoff` has not been run end to end from a clean checkout. Both levels were built stage by stage from the committed scripts, on copies of their build folders, and then signed off from `build/`.
+- The hand-off views (`make views`) of `hsc_sg13g2` were written for the fifth layout; those of `hsc_asap7` are the rerun's, written with make told to take its database as up to date (`make -o`).
 - The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
 
 ## Using it
