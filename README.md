@@ -36,7 +36,7 @@ Figures come from the runs named in each row. The README's own commit is the one
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
 | TopMetal2 drawn (IHP) | none | - | none | own check |
 | Router markers | 0 | 0 | 0 after the ECO | ECO stages |
-| Cells other than fill | planned 33,000 / 48,000 | 35,338 logic cells (Vt count) | 112,117 instances with fill and antenna diodes | own layout check; ECO report |
+| Cells other than fill | planned 33,000 / 48,000 | 35,338 logic cells (Vt count) | 51,855 placed cells (sign-off's count) | own layout check; full sign-off |
 
 ## Open items
 
