@@ -11,7 +11,7 @@ The picture is the routed `hsc_asap7` block (101.7 x 84.8 um core), M5 in red an
 - **hsc_asap7 is signed off**, on the layout of the rerun from placement (stages to the route at commit 4a3aa4f, ECO at d1e7e10): `signoff run signoff/hsc_asap7.toml --record` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable, and the project's own checks passed 19 of 19 (runs, Routing hsc_asap7, section Rerun from placement). The flow has changed since in the tree stage, the route stage's marker repair and the ECO, so a rebuild of `hsc_asap7` from the current scripts reruns from the tree stage. The fifth run of the current flow did not give a new ASAP7 layout: its ECO left 324 router markers (open items).
 - **hsc_sg13g2 is not signed off.** The fifth run, built from a clean worktree of the current flow, ends `SIGNOFF OPEN`: 27 checks pass and only `slack` is open (runs, Closure of hsc_sg13g2, section Fifth run). Setup misses by 0.098 ns at the slow corner on one of 7,377 endpoints (`stage_band[1]` to `g_term[0].u_generator.staged[12]`, through an `sg13g2_a22oi_1` driving 0.127 pF), listed in `signoff/pending`. The fanout of the pass-through clock trees, which failed `electrical` on the fourth run, now passes: the tree stage splits each first-level buffer that drove 16 loads into two of eight. Hold passes at +0.044 ns, mode shift passes, and the cells fill 57.7% of the fixed outline. This is the fourth attempt at IHP setup on the fixed outline, and setup stays on the pending list with its best figure.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- CI (`.ci/run`, which runs `make ci`) passed CIFIGURE.
+- CI (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 1cc9536. Later commits change only this README and the specification.
 
 Figures come from the runs named in each row. The README's own commit is the one that follows those runs.
 
