@@ -42,6 +42,12 @@ set eco_window [dict get {asap7 3.0 sg13g2 15.0} $kit]
 # supply rails through every repair round. On IHP the route starts after the repair: with global routes in the
 # session, the resizer's setup repair stopped with RSZ-0074 and GRT-0703.
 set eco_route_first [dict get {asap7 1 sg13g2 0} $kit]
+# Whether the ECO's detailed route starts again from bare guides. On ASAP7 the wires of every signal net are
+# removed after the repair and the whole block is routed as in the route stage, fill first: routed
+# incrementally, the fifth run's 52 hold buffers (175 nets) left 324 markers between the clock roots and the
+# supply rails on M1 and M2, with the route started before or after the repair, while the route stage had
+# routed the same layout to none. On IHP the changed nets alone are routed (runs, Closure of hsc_sg13g2).
+set eco_full_reroute [dict get {asap7 1 sg13g2 0} $kit]
 
 # The pins of every signal net, to find nets that a repair joined or split without touching their cells
 # (a removed buffer joins its two nets)
@@ -202,7 +208,10 @@ proc eco_repair {{repair {}}} {
   }
   if {$repair eq ""} {
     repair_design
-    repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    # No pin swaps: in the fifth IHP run's second closing round, the resizer's first move, a pin swap, stopped
+    # the session with signal 11 (grt::GlobalRouter::addDirtyNet, called from odb::dbITerm::disconnect in
+    # rsz::SwapPinsMove::swapPins).
+    repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
   } else {
     uplevel #0 $repair
   }
@@ -256,6 +265,18 @@ proc eco_repair {{repair {}}} {
   set unguided [lmap net [dict values $touched] { if {[llength [$net getGuides]]} continue; set net }]
   guide_over_pins $unguided
   puts "eco: [llength $unguided] rerouted nets given guides over their pins"
+  if {$::eco_full_reroute} {
+    set bare 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr bare
+    }
+    puts "eco: wires of all $bare routed signal nets removed, the block is routed again from its guides"
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+  }
   eco_route
 }
 
