@@ -18,7 +18,10 @@ proc split_clock_fanout {} {
     if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)$} $line -> inst_name out_pin limit fanout]} {
       error "fanout report line not read: $line"
     }
+    # The report prints names without the escapes that the database keeps, such as stage_band[1]$_DFFE_PP_
+    # for stage_band\[1\]$_DFFE_PP_ (a data net over its limit, on which the sixth IHP run's ECO stopped).
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
     if {$inst eq "NULL"} { error "fanout report names $inst_name, which is not found" }
     set out [$inst findITerm $out_pin]
     set net [$out getNet]
