@@ -49,7 +49,11 @@ set grid_connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
 set grid_layer_rc {}
 
 # PLACEMENT
-set place_density 0.64
+# Global placement's target density. At 0.64 the cells before repair (47% of the core) took about three
+# quarters of it in two clusters, the repairs, the tree and the ECO then filled those to about 0.79 while the
+# rim stayed empty (fifth run, runs/pictures/hsc_sg13g2_routed.png), and the detailed route lost 1.06 ns of
+# setup against the global route (runs, Closure of hsc_sg13g2). At 0.56 the same cells take about 85% of it.
+set place_density 0.56
 set setup_margin 0
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
