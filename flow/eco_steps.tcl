@@ -181,6 +181,26 @@ proc eco_route {} {
 }
 
 
+# The resizer's rebuffer cells that drive exactly one load that is itself a rebuffer cell, and those loads. Both
+# are buffers, so each chain is a row of single-load buffers between one driver and its loads.
+set buffer_cells [dict get {asap7 BUFx* sg13g2 sg13g2_buf_*} $kit]
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [$::block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match $::buffer_cells [[$inst getMaster] getName]]} continue
+    set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match rebuffer* [$load getName]] || ![string match $::buffer_cells [[$load getMaster] getName]]} continue
+    dict set chained [$inst getName] 1
+    dict set chained [$load getName] 1
+  }
+  return [dict keys $chained]
+}
+
 # The repair is the resizer's unless a script is given (scripts/probes/eco_fix_trial.tcl gives its own).
 proc eco_repair {{repair {}}} {
   global block build hold_margin eco_setup_margin route_layer_adjustments route_end_iter
@@ -212,6 +232,19 @@ proc eco_repair {{repair {}}} {
     # the session with signal 11 (grt::GlobalRouter::addDirtyNet, called from odb::dbITerm::disconnect in
     # rsz::SwapPinsMove::swapPins).
     repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
+    # The resizer's setup repair strings its rebuffer cells into chains of single-load buffers, which it counts
+    # as a gain on its estimates and extraction then reads as plain delay: the sixth IHP run's ECO added 47 such
+    # links, and its worst path (-0.101 ns) ran through six sg13g2_buf_1 in a row (0.63 ns). Every chain is
+    # removed, and the repair runs again without buffering.
+    set chained [rebuffer_chains]
+    if {[llength $chained]} {
+      set count [llength [$block getInsts]]
+      remove_buffers {*}$chained
+      puts "eco: [llength $chained] chained rebuffer cells, [expr {$count - [llength [$block getInsts]]}] removed"
+      repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
+        -skip_buffering
+      puts "eco: [llength [rebuffer_chains]] chained rebuffer cells after the second repair"
+    }
   } else {
     uplevel #0 $repair
   }
