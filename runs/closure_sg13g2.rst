@@ -364,3 +364,54 @@ Sign-off of the fifth run
 The project's own checks pass 20 of 20 on the same database (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 57.7%, and nothing is drawn on TopMetal2.
 
 With the third run's ECO, the windowed ECO and the fourth run, this is the fourth well-founded attempt at setup on the fixed outline. It missed by 0.098 ns on one path, against 0.235 ns on eight. What limits it: nets that detailed routing makes several times longer than global routing counted, in the two crowded regions of the layout, driven by single-strength cells, and closing rounds that stop with signal 11 in the resizer.
+
+Sixth run: spread placement and chained buffers
+-----------------------------------------------
+
+The fifth run's picture shows the cells packed into two regions with an empty rim. Global placement's target density was 0.64 while the cells before repair took 47% of the core, so they filled about three quarters of it; the repairs, the tree and the ECO then brought those regions to about 0.79. The sixth run lowers the density to 0.56 (``flow/hsc_sg13g2.tcl``, commit 909a79c), with every other setting unchanged. Both densities were run side by side from synthesis, 0.64 in a clean clone at 73cfe78 and 0.56 in a clean worktree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Density 0.64: setup, hold (ns)
+     - Density 0.56: setup, hold (ns)
+     - Note
+   * - placement
+     - -0.075, +0.047
+     - -0.141, +0.041
+     - cell area 677,624 against 693,426 um2: the spread cells got 1,435 more repair buffers in timing-driven placement (10,577 against 9,142)
+   * - clock tree
+     - +0.013, +0.039
+     - -0.013, +0.046
+     - 723,699 against 737,586 um2
+   * - global route
+     - +0.086, -0.031
+     - -0.186, +0.043
+     - no overflow in either; Metal2 to Metal5 use 60.6, 56.4, 41.0 and 27.6% against 65.2, 57.9, 37.9 and 20.7%; wire 3,595,759 against 3,433,586 um
+   * - detailed route
+     - -0.763, -0.063
+     - -0.049, +0.007
+     - no marker in either; 2,639 s against 1,761 s
+   * - route, slow corner scaled by 1.12
+     - -1.172 (TNS -49.8)
+     - -0.383 (TNS -7.4)
+     - the ECO's starting point; the 0.64 run was stopped here
+
+With the cells spread, detailed routing lost 0.14 ns against global route, where it had lost 0.85 ns at 0.64 (1.06 ns in the fifth run), and it took two thirds of the time. The price is area: 746,119 um2 after routing, 58.8% of the core, against 729,842 um2 (57.5%).
+
+ECO of the sixth run
+~~~~~~~~~~~~~~~~~~~~
+
+Two changes to the ECO came with this run (commit 73cfe78): ``repair_timing`` runs with ``-skip_pin_swap``, because the fifth run's second closing round had stopped with signal 11 in ``rsz::SwapPinsMove``; and the tree-stage fanout split reads the unescaped instance names of the fanout report, since the first ECO of this run stopped with ``fanout report names stage_band[1]$_DFFE_PP_, which is not found`` (a data net over its fanout limit, which ``repair_design`` then mended; commit 7a9b948).
+
+The first ECO on the 0.56 layout (scripts at 7a9b948) repaired to +0.029 ns in the resizer's estimates (137 buffers, 200 cells sized up, 9 buffers removed, 2 hold buffers; ``RSZ-0062 Unable to repair all setup violations``), rerouted 1,165 nets and routed clean. Extraction read -0.101 ns on 20 endpoints (TNS -0.147 ns) and +0.042 ns of hold, with the cells at 748,950 um2 (59.0%). Both closing rounds stopped at their first move with signal 11, now in ``grt::GlobalRouter::getPinGridPositions`` called from ``rsz::Resizer::makeBufferedNetGroute`` in an ``UnbufferMove``, and make kept the ECO's outputs.
+
+The worst path ran through six ``sg13g2_buf_1`` in a row (``rebuffer21782`` to ``rebuffer21466``, 0.63 ns), each driving only the next. ``scripts/probes/rebuffer_chains.tcl`` counts the resizer's rebuffer cells that drive exactly one load that is itself a rebuffer cell, with those loads. On this run's databases it found 5 such cells after the tree, 9 after global route and routing, and 66 after the ECO: the ECO's setup repair had strung most of them. The ECO now removes every chain of single-load rebuffer cells after its setup repair and repairs again without buffering (commit 8861888). On the ECO's result the probe removed the 66 cells with ``remove_buffers`` and left no chain.
+
+The ECO with that step (scripts at 8861888) repaired to +0.029 ns, removed the 66 chained cells, and its second repair sized up 27 cells to +0.059 ns in its estimates, with no chain left. 278 cells changed and 1,154 nets were rerouted, 88 of them on guides over their pins; the router went from 3,315 markers to none, and the antenna round from 381 to none, in 1,650 s. Extraction read **+0.018 ns of setup and +0.042 ns of hold**, with no slew, capacitance or fanout violation, so neither closing round was needed. The worst path is a generator carry-save path whose ``sg13g2_nand2_2`` drives 0.116 pF to one buffer. The cells fill 748,681 um2, 59.0% of the core, over the 58% ceiling.
+
+Probes on the closing-round crash
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/probes/round_crash.tcl`` reads a database and its extracted SPEF as the round does, repairs the design and runs the round's ``repair_timing``, without routing. On the first ECO's database of this run it stopped with the same signal 11 in each variant: as the round is; without the violation counts that the round reads first; with the parasitics source set to placement again just before the repair; with every global-route guide removed from the database (431,637 guides, ``grt::have_routes`` then 0); and with buffer removal skipped (``-skip_buffer_removal``), where another move reached the same call. ROUTEBASE_RESULT The cause was not found; the closing rounds stay in the flow, and make keeps the outputs of the round before when one stops.
