@@ -239,3 +239,58 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - -
      - Routing hsc_asap7
 
+   * - global placement at density 0.64 in a clean clone, to the route stage
+     - hsc_sg13g2
+     - 73cfe78
+     - route; stopped in its ECO
+     - -1.172 ns (route stage, slow corner scaled by 1.12)
+     - -49.770 ns
+     - -0.049 ns
+     - none
+     - 0 router markers
+     - 729,842
+     - Closure of hsc_sg13g2 at its fixed outline
+   * - sixth run, density 0.56: route and first ECO
+     - hsc_sg13g2
+     - bb683aa to the route; ECO at 7a9b948
+     - ECO, closing rounds stopped
+     - -0.101 ns
+     - -0.147 ns
+     - +0.042 ns
+     - none
+     - 0 router markers
+     - 748,950
+     - Closure of hsc_sg13g2 at its fixed outline
+   * - ECO routing the whole block again, in a clean clone
+     - hsc_asap7
+     - 73cfe78
+     - ECO, GDS
+     - +52.9 ps
+     - 0
+     - +6.3 ps
+     - none
+     - 0 router markers
+     - 4,854
+     - Routing hsc_asap7
+   * - sixth run, density 0.56: ECO with chain removal, release ``make signoff``
+     - hsc_sg13g2
+     - bb683aa to the route; ECO at 8861888; signed off at 3fcb080
+     - sign-off, SIGNOFF PASS; own checks 19 of 20 (utilization 59.1%)
+     - +0.018 ns
+     - 0
+     - +0.042 ns
+     - none
+     - 0 router markers; DRC clean
+     - 748,681
+     - Closure of hsc_sg13g2 at its fixed outline
+   * - release ``make signoff`` in a clean clone: tree stage to the ECO, full sign-off
+     - hsc_asap7
+     - 909a79c from the tree stage; ECO at 8861888; signed off at 3fcb080
+     - sign-off, SIGNOFF PASS; own checks 19 of 19
+     - +57.5 ps
+     - 0
+     - +7.3 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,818
+     - Routing hsc_asap7

@@ -414,4 +414,17 @@ The ECO with that step (scripts at 8861888) repaired to +0.029 ns, removed the 6
 Probes on the closing-round crash
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/probes/round_crash.tcl`` reads a database and its extracted SPEF as the round does, repairs the design and runs the round's ``repair_timing``, without routing. On the first ECO's database of this run it stopped with the same signal 11 in each variant: as the round is; without the violation counts that the round reads first; with the parasitics source set to placement again just before the repair; with every global-route guide removed from the database (431,637 guides, ``grt::have_routes`` then 0); and with buffer removal skipped (``-skip_buffer_removal``), where another move reached the same call. ROUTEBASE_RESULT The cause was not found; the closing rounds stay in the flow, and make keeps the outputs of the round before when one stops.
+``scripts/probes/round_crash.tcl`` reads a database and its extracted SPEF as the round does, repairs the design and runs the round's ``repair_timing``, without routing. On the first ECO's database of this run it stopped with the same signal 11 in each variant: as the round is; without the violation counts that the round reads first; with the parasitics source set to placement again just before the repair; with every global-route guide removed from the database (431,637 guides, ``grt::have_routes`` then 0); and with buffer removal skipped (``-skip_buffer_removal``), where another move reached the same call. The same probe on the route stage's database of this run repaired to the end (the ECO's figures: 137 buffers, 200 cells sized up, +0.029 ns) and printed ``PROBE DONE``. The cause was not found; the closing rounds stay in the flow, and make keeps the outputs of the round before when one stops.
+
+Sign-off of the sixth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth run's build folder was moved into the release clone (commit 3fcb080), where make found every stage up to date by content, and ``make signoff SIGNOFF_ARGS=--record`` ran ``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record``. It ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``):
+
+- ``slack``: setup +0.018 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.042 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), the flow's figures to the picosecond; mode shift +16.35 ns setup and +0.042 ns hold.
+- ``clocks``: clock-pin slew 104.2 ps against 150 ps (132.5 ps on the fifth layout), port registers within 0.170 ns of the clock's mean against 0.3 ns.
+- ``electrical``, DRC, LVS, antennas, IR drop (0.10%), power (34.3 mW on the workload), bench, coverage, mutants, equivalence, crossings and the rest pass.
+
+Sign-off counts 748,681 um2 of cells, 59.05% of the core. This is the fifth well-founded attempt at IHP setup on the fixed outline and the first that meets it; the area is the price of the spread placement, and the project's own utilization check fails on it. The own checks, run by the same ``make signoff``, pass 19 of 20 (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, and nothing is drawn on TopMetal2, but ``FAIL utilization 59.1% (748681 um2 of cells in 1267845 um2 of core), target 58%, accepted 53% to 58%``, so ``make signoff`` ended with an error. The miss stands in ``signoff/pending``.
+
+Not tried, for the area: dropping the timing-driven placement's kept repair buffers, a smaller setup margin at global route now that detailed routing loses only 0.14 ns against it, and area recovery (``repair_timing -recover_power``, which on a single-Vt kit downsizes cells off the critical paths) at global route. Each of them reruns the route stage.

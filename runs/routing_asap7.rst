@@ -183,3 +183,52 @@ Its ECO added 52 hold buffers and rerouted 175 nets, and did not route clean:
 - With the whole design global-routed before the repair again (commit 53dcfae, as at d1e7e10), the same two stops came, and 324 markers were left after the first repair round, when the run was stopped.
 
 The signed-off ASAP7 layout therefore stays the rerun's above. Not tried: the ECO with the tree's clock gates held again, which the rerun had, since the fifth run's ECO changed both that and the route.
+
+Sixth run: the ECO routes the whole block again
+-----------------------------------------------
+
+Since the incremental route of the fifth run's ECO left markers between the clock roots and the supply rails, however it was started, while the route stage had routed the same layout clean, the ECO on ASAP7 now removes the wires of every signal net after its repair and routes the whole block again from its guides, fill first, as the route stage does (``eco_full_reroute`` in ``flow/eco_steps.tcl``, commit 73cfe78). The global route before the repair stays, so every net has fresh guides.
+
+In a clean clone at 73cfe78 ``hsc_asap7`` was built from synthesis. The route stage read +57.5 ps of setup and +3.8 ps of hold with no marker. The ECO added 58 hold buffers (58 cells changed, 300 nets on them), removed the wires of all 34,944 routed signal nets and routed again: 7,127 markers in the first pass, 1,025, 658, 21, 5, 5 and none in the seventh, in 2,453 s for the whole stage. Extraction read +52.9 ps of setup and +6.3 ps of hold, so neither closing round ran.
+
+The fanout split's name fix (commit 7a9b948) changed an input of the tree stage, so ``hsc_asap7`` was built again from the tree stage in the same clone, as part of the release run below. The tree stage gave 269 clock inverters and the same slack as at 73cfe78 (+18.7 ps, +5.6 ps); the route stage read +63.3 ps and +3.2 ps with no marker, in 1,831 s.
+
+Its ECO (scripts at 8861888) added 72 hold buffers (72 cells changed, 371 nets on them) and routed the whole block again: 7,107 markers in the first pass, then 964, 681, 26 and none, in 1,933 s for the whole stage. Extraction read +57.5 ps of setup and +7.3 ps of hold, so neither closing round ran.
+
+Sign-off of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` in that clone (commit 3fcb080) ran ``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record``, which ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rerun at d1e7e10
+     - Release run
+   * - setup, func, SS
+     - +57.2 ps
+     - +57.5 ps
+   * - hold, worst corner (FF)
+     - +6.8 ps
+     - +7.3 ps
+   * - setup, shift, SS
+     - +4.27 ns
+     - +4.27 ns
+   * - clock-pin slew at TT
+     - 19.7 ps
+     - 19.3 ps
+   * - port registers from the clock's mean
+     - -
+     - 21.5 ps
+   * - static drop
+     - 0.33%
+     - 0.33%
+   * - power on the workload
+     - 7.71 mW
+     - 7.71 mW
+   * - cell area, utilization (own layout check)
+     - 4,819 um2, 55.9%
+     - 4,818 um2, 55.9%
+
+The project's own checks, run by the same ``make signoff``, pass 19 of 19 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.9%, and the Vt mix is SLVT 0.3%, LVT 34.0% and RVT 65.8%. ``excerpts/hsc_asap7_final_worst_setup.txt`` and ``excerpts/hsc_asap7_final_worst_hold.txt`` now hold the release run's worst paths. This layout replaces the rerun's as the signed-off ``hsc_asap7``.

@@ -4,49 +4,57 @@ Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each s
 
 ![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_asap7` block (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the fifth run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
+The picture is the routed `hsc_asap7` block of the release run (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the same run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
 
 ## Status
 
-- **hsc_asap7 is signed off**, on the layout of the rerun from placement (stages to the route at commit 4a3aa4f, ECO at d1e7e10): `signoff run signoff/hsc_asap7.toml --record` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable, and the project's own checks passed 19 of 19 (runs, Routing hsc_asap7, section Rerun from placement). The flow has changed since in the tree stage, the route stage's marker repair and the ECO, so a rebuild of `hsc_asap7` from the current scripts reruns from the tree stage. The fifth run of the current flow did not give a new ASAP7 layout: its ECO left 324 router markers (open items).
-- **hsc_sg13g2 is not signed off.** The fifth run, built from a clean worktree of the current flow, ends `SIGNOFF OPEN`: 27 checks pass and only `slack` is open (runs, Closure of hsc_sg13g2, section Fifth run). Setup misses by 0.098 ns at the slow corner on one of 7,377 endpoints (`stage_band[1]` to `g_term[0].u_generator.staged[12]`, through an `sg13g2_a22oi_1` driving 0.127 pF), listed in `signoff/pending`. The fanout of the pass-through clock trees, which failed `electrical` on the fourth run, now passes: the tree stage splits each first-level buffer that drove 16 loads into two of eight. Hold passes at +0.044 ns, mode shift passes, and the cells fill 57.7% of the fixed outline. This is the fourth attempt at IHP setup on the fixed outline, and setup stays on the pending list with its best figure.
+- **Both levels pass sign-off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 3fcb080 ran `signoff run` on each level: `hsc_asap7` ended `SIGNOFF PASS` with 27 checks passed and 7 not applicable, `hsc_sg13g2` `SIGNOFF PASS` with 28 passed and 6 not applicable (`runs/excerpts/*_release_signoff_summary.txt`).
+- **The project's own checks pass 19 of 19 on `hsc_asap7` and 19 of 20 on `hsc_sg13g2`.** The miss is IHP utilization: the cells fill 59.1% of the fixed core, over the specification's 58% ceiling. It stands in `signoff/pending`, and `make signoff` therefore ends with an error.
+- **How the release run was built.** `hsc_asap7` was built in the release clone from synthesis. Stages whose inputs changed later in the session were rerun there by make: the tree stage onward at 909a79c, and the ECO at 8861888. `hsc_sg13g2` was built by `make gds` in a clean worktree of the same scripts: stages to the route at bb683aa, the tree stage again at 909a79c with an identical database, and the ECO at 8861888. Its build folder was then moved into the clone, where make found every stage up to date by content. A second clean clone at 3fcb080 was running `make signoff` from an empty build folder when these figures were taken (open items).
+- **IHP setup is met**, after four attempts that missed. The sixth run spreads the cells at a global placement density of 0.56, down from 0.64, and detailed routing then loses 0.14 ns against global route instead of 0.85 ns. The ECO removes the chains of single-load buffers that its own setup repair strings. Together they take setup from -0.098 ns to +0.018 ns (runs, Closure of hsc_sg13g2, section Sixth run).
+- **ASAP7's ECO** now routes the whole block again after its hold repair. On the fifth layout, the incremental route had left 324 markers. The full reroute finished with no marker in both runs of this session (runs, Routing hsc_asap7, section Sixth run).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- CI (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 1cc9536. Later commits change only this README and the specification.
+- The hand-off views of both levels (`make views`) were written by the release run.
+- CI (`.ci/run`, which runs `make ci`): see the last open item for the commit it last passed at.
 
-Figures come from the runs named in each row. The README's own commit is the one that follows those runs.
+Figures come from the release run at 3fcb080 unless a row says otherwise. The README's own commit is the one that follows that run.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN: slack | full sign-off of each level's current layout (ASAP7 rerun at d1e7e10; IHP fifth run) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in the release run |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | same |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
-| Line and branch coverage | 90% | passed | passed | same; also in CI |
-| Mutants caught | 85% of 30, 70% of 20 | passed | passed | same; also in CI |
-| Setup slack, func, slow corner | at least 0 | +57.2 ps | -0.098 ns (1 endpoint) | same |
-| Hold slack, worst corner | at least 0 | +6.8 ps (FF) | +0.044 ns (fast) | same |
-| Setup and hold, mode shift | at least 0 | +4.27 ns, +6.8 ps | +16.39 ns, +0.044 ns | same |
-| Clock-pin slew at typical | 60 ps / 150 ps | 19.7 ps | 132.5 ps | same |
+| Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | same; also in CI |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | 100%, 100% | same; also in CI |
+| Setup slack, func, slow corner | at least 0 | +57.5 ps | +0.018 ns | same |
+| Hold slack, worst corner | at least 0 | +7.3 ps (FF) | +0.042 ns (fast) | same |
+| Setup and hold, mode shift | at least 0 | +4.27 ns, +7.3 ps | +16.35 ns, +0.042 ns | same |
+| Clock-pin slew at typical | 60 ps / 150 ps | 19.3 ps | 104.2 ps | same |
+| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 21.5 ps | 0.170 ns | same |
 | Fanout at most the cells' limit | 8 on IHP | passed | passed | same |
-| Utilization after routing | 53% to 58% | 55.9% | 57.7% | own layout check on the same layouts |
+| Utilization after routing | 53% to 58% | 55.9% | **59.1% (miss)** | own layout check in the release run |
 | Scan flip-flops, chains | all, 8 | all, 8 chains shift | all, 8 chains shift | own scan shift simulation |
 | SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 65.8% | one Vt | own layout check |
-| Static IR drop | 2% / 3% | 0.33% | 0.12% | full sign-off |
-| Power on the workload | reported | 7.71 mW | 33.5 mW | same |
+| Static IR drop | 2% / 3% | 0.33% | 0.10% | full sign-off |
+| Power on the workload | reported | 7.71 mW | 34.3 mW | same |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
 | TopMetal2 drawn (IHP) | none | - | none | own check |
-| Router markers | 0 | 0 | 0 after the ECO | ECO stages |
-| Cells other than fill | planned 33,000 / 48,000 | 35,338 logic cells (Vt count) | 51,855 placed cells (sign-off's count) | own layout check; full sign-off |
+| Router markers | 0 | 0 | 0 | ECO stages |
+| Cells other than fill | planned 33,000 / 48,000 | 35,320 placed cells | 53,374 placed cells | full sign-off |
 
 ## Open items
 
-- **hsc_sg13g2 setup, -0.098 ns on one endpoint.** The fifth run reached the route stage at -0.904 ns (-1.394 ns with the slow corner's capacitance scale): detailed routing gives some nets far more capacitance than global routing counted (an `sg13g2_nor2_1` drives 0.133 pF to a load 142 um away), in two crowded regions of the layout (`runs/pictures/hsc_sg13g2_routed.png`). The reworked ECO took it to -0.151 ns and its first closing round to -0.098 ns; the second closing round stopped with signal 11 in the resizer (`grt::GlobalRouter::addDirtyNet` from a pin swap), as did a closing round in the other ECO run of this session. The layout is the first round's, read back from its DEF. Not tried: a route stage reached with those regions spread (placement density or padding), and a closing round on a database that was not read back from DEF (a driver-buffering round on the read-back database kept 258 router markers).
-- **The ECO reworks of this session** (runs, Closure of hsc_sg13g2, section Fifth attempt): the resizer had no parasitics source in the ECO (`EST-0027`) and counted every net it changed with no wire; it now estimates them from placement, scaled on IHP to the slow corner's extraction, repairs with no global route in the session, and reroutes the touched nets by an incremental global route from the database's guides. Short new nets that this route leaves without guides get guides over their pins, and the stage fails on a net left without wires (97 such nets had been left unrouted without a message). A closing round that crashes now keeps the outputs of the round before. The IHP ECO of the fifth run ran with `flow/eco_steps.tcl` at 652e3e5; the later change adds only the ASAP7 branch (global route before the repair, `eco_route_first`), but the file's content changed, so make would rerun the IHP ECO stage.
-- **hsc_asap7 on the current flow.** The fifth run rebuilt `hsc_asap7` from synthesis; its tree stage gave 271 clock inverters (267 and 269 before, so the stage still does not repeat exactly), and its route had +67.5 ps. Its ECO (52 hold buffers, 175 nets rerouted) left 324 router markers through the repair rounds, Metal1 and Metal2 spacing between the supply rails and rerouted clock roots of the table entries, and the router stopped twice on pins without access (`DRT-1231`), with the reroute started either after or before the repair. It was stopped, and the signed-off ASAP7 layout stays the one built at 4a3aa4f and d1e7e10.
-- **`make signoff` has not run end to end.** The fifth run began as `make signoff SIGNOFF_ARGS=--record` in a clean worktree; each level's ECO stage was rerun there as its scripts changed, and `hsc_sg13g2` was signed off from `build/` after the stage's crash and the DEF read-back above.
-- Leakage recovery on ASAP7 is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
-- The hand-off views (`make views`) of `hsc_sg13g2` were written for the fifth layout; those of `hsc_asap7` are the rerun's, written with make told to take its database as up to date (`make -o`).
-- The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
+- **IHP utilization, 59.1% against the 58% ceiling** (`signoff/pending`). The spread placement that meets setup costs 1,435 more repair buffers in timing-driven placement (16,600 um2), and the tree and the ECO add the rest. At density 0.64 the same flow filled 57.7% but missed setup by 0.098 ns (fifth run). Not tried, each needing a new route:
+  - dropping the timing-driven placement's kept repair buffers;
+  - a smaller setup margin at global route (0.3 ns), now that detailed routing loses only 0.14 ns against it;
+  - area recovery at global route.
+- **Closing rounds on IHP stop with signal 11.** The crash is in `grt::GlobalRouter::getPinGridPositions`, called from `rsz::Resizer::makeBufferedNetGroute`, at the round's first move. `scripts/probes/round_crash.tcl` repeats it on the first ECO's database in a bare session: with guides removed, with the parasitics source set again, and with buffer removal skipped. The same session on the route stage's database runs to the end. The cause was not found. make keeps the outputs of the round before, and the sixth run needed no round.
+- **The fully clean release run.** A second clone at 3fcb080, with an empty build folder, was running `make signoff SIGNOFF_ARGS=--record` at the time of this commit. Its result is not in the repository.
+- **The ASAP7 tree stage does not repeat exactly** between sessions: 271 clock inverters in the fifth run, against 269 in both runs of this session.
+- **Leakage recovery on ASAP7** is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
+- **CI** passed 6 of 6 in a clean clone with an empty HOME at commit 1cc9536. The flow's placement and ECO scripts changed this session; a CI run on this commit is CI_PENDING.
+- **Repeated report snippets.** The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
 
 ## Using it
 
