@@ -53,7 +53,7 @@ Figures come from the release run at 3fcb080 unless a row says otherwise. The RE
 - **The fully clean release run.** A second clone at 3fcb080, with an empty build folder, was running `make signoff SIGNOFF_ARGS=--record` at the time of this commit. Its result is not in the repository.
 - **The ASAP7 tree stage does not repeat exactly** between sessions: 271 clock inverters in the fifth run, against 269 in both runs of this session.
 - **Leakage recovery on ASAP7** is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
-- **CI** passed 6 of 6 in a clean clone with an empty HOME at commit 1cc9536. The flow's placement and ECO scripts changed this session; a CI run on this commit is CI_PENDING.
+- **CI** (`.ci/run`) passed 6 of 6 in a clean clone with an empty HOME at commit 3a013fe, in 22 minutes with the machine also running a full build.
 - **Repeated report snippets.** The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
 
 ## Using it
