@@ -15,7 +15,7 @@ The picture is the routed `hsc_asap7` block of the release run (101.7 x 84.8 um 
 - **ASAP7's ECO** now routes the whole block again after its hold repair. On the fifth layout, the incremental route had left 324 markers. The full reroute finished with no marker in both runs of this session (runs, Routing hsc_asap7, section Sixth run).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
 - The hand-off views of both levels (`make views`) were written by the release run.
-- CI (`.ci/run`, which runs `make ci`): see the last open item for the commit it last passed at.
+- CI (`.ci/run`, which runs `make ci`): see the open items for the commit it last passed at.
 
 Figures come from the release run at 3fcb080 unless a row says otherwise. The README's own commit is the one that follows that run.
 
