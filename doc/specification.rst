@@ -289,14 +289,14 @@ The RTL is frozen at commit 035ebc9, with ``TERMS = 2``. Later RTL changes need 
      - Utilization
      - Run
    * - hsc_asap7
-     - 4,818 um2
+     - 4,819 um2
      - 8,625 um2
      - 55.9%
-     - release run, signed off (runs, Routing hsc_asap7, section Sixth run); 4,819 um2 in the rerun from placement
+     - release run at 3fcb080, signed off (runs, Routing hsc_asap7, section Sixth run)
    * - hsc_sg13g2
-     - 748,681 um2
+     - 749,155 um2
      - 1,267,845 um2
      - 59.1%, over the 58% ceiling
-     - sixth routed run, signed off, on the fixed outline (runs, Closure of hsc_sg13g2, section Sixth run); 732,036 um2 (57.7%) in the fifth
+     - release run at 3fcb080, signed off, on the fixed outline (runs, Closure of hsc_sg13g2, section Sixth run); 732,036 um2 (57.7%) in the fifth run
 
 The fixed IHP outline was sized from the second routed run (718,392 um2 in the core of 1,223,223 um2 then used). On that outline the third run filled 60.7%. Tie cells shared by up to eight loads and clock branches of ``sg13g2_buf_8`` brought the fourth run to 57.6% without changing the outline (runs, Closure of hsc_sg13g2, section Fourth run: area and margin at global route), and the fifth to 57.7%. The sixth run spread the cells at a global placement density of 0.56, which met setup, and filled 59.1% with the outline unchanged; that miss stands on the pending list.

@@ -272,7 +272,7 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers
      - 4,854
      - Routing hsc_asap7
-   * - sixth run, density 0.56: ECO with chain removal, release ``make signoff``
+   * - sixth run, density 0.56: ECO with chain removal, assembled release clone's ``make signoff``
      - hsc_sg13g2
      - bb683aa to the route; ECO at 8861888; signed off at 3fcb080
      - sign-off, SIGNOFF PASS; own checks 19 of 20 (utilization 59.1%)
@@ -283,7 +283,7 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 748,681
      - Closure of hsc_sg13g2 at its fixed outline
-   * - release ``make signoff`` in a clean clone: tree stage to the ECO, full sign-off
+   * - assembled release clone: tree stage to the ECO, ``make signoff``
      - hsc_asap7
      - 909a79c from the tree stage; ECO at 8861888; signed off at 3fcb080
      - sign-off, SIGNOFF PASS; own checks 19 of 19
@@ -294,3 +294,25 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 4,818
      - Routing hsc_asap7
+   * - release run: one ``make signoff`` from an empty build folder
+     - hsc_asap7
+     - 3fcb080
+     - sign-off, SIGNOFF PASS; own checks 19 of 19
+     - +59.6 ps
+     - 0
+     - +7.8 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,819
+     - Routing hsc_asap7
+   * - release run: one ``make signoff`` from an empty build folder
+     - hsc_sg13g2
+     - 3fcb080
+     - sign-off, SIGNOFF PASS; own checks 19 of 20 (utilization 59.1%)
+     - +0.011 ns
+     - 0
+     - +0.050 ns
+     - none
+     - 0 router markers; DRC clean
+     - 749,155
+     - Closure of hsc_sg13g2 at its fixed outline

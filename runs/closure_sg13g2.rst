@@ -419,12 +419,42 @@ Probes on the closing-round crash
 Sign-off of the sixth run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sixth run's build folder was moved into the release clone (commit 3fcb080), where make found every stage up to date by content, and ``make signoff SIGNOFF_ARGS=--record`` ran ``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record``. It ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``):
+The sixth run's build folder was moved into a clone at commit 3fcb080 (the assembled release clone, whose ``hsc_asap7`` is in runs, Routing hsc_asap7), where make found every stage up to date by content, and ``make signoff SIGNOFF_ARGS=--record`` ran ``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record``. It ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable:
 
-- ``slack``: setup +0.018 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.042 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), the flow's figures to the picosecond; mode shift +16.35 ns setup and +0.042 ns hold.
+- ``slack``: setup +0.018 ns at the slow corner, hold +0.042 ns at the fast corner, the flow's figures to the picosecond; mode shift +16.35 ns setup and +0.042 ns hold.
 - ``clocks``: clock-pin slew 104.2 ps against 150 ps (132.5 ps on the fifth layout), port registers within 0.170 ns of the clock's mean against 0.3 ns.
 - ``electrical``, DRC, LVS, antennas, IR drop (0.10%), power (34.3 mW on the workload), bench, coverage, mutants, equivalence, crossings and the rest pass.
 
-Sign-off counts 748,681 um2 of cells, 59.05% of the core. This is the fifth well-founded attempt at IHP setup on the fixed outline and the first that meets it; the area is the price of the spread placement, and the project's own utilization check fails on it. The own checks, run by the same ``make signoff``, pass 19 of 20 (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, and nothing is drawn on TopMetal2, but ``FAIL utilization 59.1% (748681 um2 of cells in 1267845 um2 of core), target 58%, accepted 53% to 58%``, so ``make signoff`` ended with an error. The miss stands in ``signoff/pending``.
+Sign-off counts 748,681 um2 of cells, 59.05% of the core. This is the fifth well-founded attempt at IHP setup on the fixed outline and the first that meets it; the area is the price of the spread placement, and the project's own utilization check fails on it. The own checks, run by the same ``make signoff``, pass 19 of 20: all eight chains shift, no control output is unknown after reset, and nothing is drawn on TopMetal2, but ``FAIL utilization 59.1% (748681 um2 of cells in 1267845 um2 of core), target 58%, accepted 53% to 58%``, so ``make signoff`` ended with an error. The miss stands in ``signoff/pending``.
 
 Not tried, for the area: dropping the timing-driven placement's kept repair buffers, a smaller setup margin at global route now that detailed routing loses only 0.14 ns against it, and area recovery (``repair_timing -recover_power``, which on a single-Vt kit downsizes cells off the critical paths) at global route. Each of them reruns the route stage.
+
+Release run from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth run's build was assembled from stages run at successive commits. A second clean clone at 3fcb080 therefore ran ``make signoff SIGNOFF_ARGS=--record`` once, from an empty build folder, for both levels. Placement came out with the same slack as the sixth run (-0.141 ns) but not the same database: legalization oriented some cells differently (170 lines of the placement DEF differ, such as ``input20982`` placed ``FS`` against ``S``). From there the runs parted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sixth run: setup, hold (ns)
+     - Release run: setup, hold (ns)
+   * - global route
+     - -0.186, +0.043
+     - +0.081, -0.005
+   * - detailed route
+     - -0.049, +0.007
+     - -0.355, -0.008
+   * - route, slow corner scaled by 1.12
+     - -0.383
+     - -0.753
+   * - ECO (flow's extraction)
+     - +0.018, +0.042
+     - +0.011, +0.041
+
+The release run's ECO repaired with 166 buffers and 236 cells sized up, removed 86 chained rebuffer cells and sized up 11 more in its second repair; 297 cells changed and 1,293 nets were rerouted (102 on guides over their pins), from 3,537 markers to none, in 2,086 s. No closing round was needed. The cells fill 749,155 um2.
+
+``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``): setup +0.011 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.050 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), mode shift +16.34 ns, clock-pin slew 103.0 ps, port registers within 0.156 ns of the clock's mean, drop 0.11%, power 34.3 mW, 749,155 um2 of cells (59.09% of the core by sign-off's count). The project's own checks, run by the same make, pass 19 of 20 (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset and nothing is drawn on TopMetal2, but ``FAIL utilization 59.1% (749155 um2 of cells in 1267845 um2 of core), target 58%, accepted 53% to 58%``, so ``make signoff`` ended with ``Error 1``. This is the signed-off ``hsc_sg13g2``.
+
+The two runs from the same scripts met setup by 0.018 and 0.011 ns, from route stages 0.37 ns apart, so the margin is thin and a rerun of the flow can land on either side of it.

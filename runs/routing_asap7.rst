@@ -191,21 +191,21 @@ Since the incremental route of the fifth run's ECO left markers between the cloc
 
 In a clean clone at 73cfe78 ``hsc_asap7`` was built from synthesis. The route stage read +57.5 ps of setup and +3.8 ps of hold with no marker. The ECO added 58 hold buffers (58 cells changed, 300 nets on them), removed the wires of all 34,944 routed signal nets and routed again: 7,127 markers in the first pass, 1,025, 658, 21, 5, 5 and none in the seventh, in 2,453 s for the whole stage. Extraction read +52.9 ps of setup and +6.3 ps of hold, so neither closing round ran.
 
-The fanout split's name fix (commit 7a9b948) changed an input of the tree stage, so ``hsc_asap7`` was built again from the tree stage in the same clone, as part of the release run below. The tree stage gave 269 clock inverters and the same slack as at 73cfe78 (+18.7 ps, +5.6 ps); the route stage read +63.3 ps and +3.2 ps with no marker, in 1,831 s.
+The fanout split's name fix (commit 7a9b948) changed an input of the tree stage, so ``hsc_asap7`` was built again from the tree stage in the same clone, as part of the assembled release run below. The tree stage gave 269 clock inverters and the same slack as at 73cfe78 (+18.7 ps, +5.6 ps); the route stage read +63.3 ps and +3.2 ps with no marker, in 1,831 s.
 
 Its ECO (scripts at 8861888) added 72 hold buffers (72 cells changed, 371 nets on them) and routed the whole block again: 7,107 markers in the first pass, then 964, 681, 26 and none, in 1,933 s for the whole stage. Extraction read +57.5 ps of setup and +7.3 ps of hold, so neither closing round ran.
 
-Sign-off of the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off of the assembled release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` in that clone (commit 3fcb080) ran ``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record``, which ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``):
+``make signoff SIGNOFF_ARGS=--record`` in that clone (commit 3fcb080) ran ``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record``, which ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Rerun at d1e7e10
-     - Release run
+     - Assembled release run
    * - setup, func, SS
      - +57.2 ps
      - +57.5 ps
@@ -231,4 +231,11 @@ Sign-off of the release run
      - 4,819 um2, 55.9%
      - 4,818 um2, 55.9%
 
-The project's own checks, run by the same ``make signoff``, pass 19 of 19 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.9%, and the Vt mix is SLVT 0.3%, LVT 34.0% and RVT 65.8%. ``excerpts/hsc_asap7_final_worst_setup.txt`` and ``excerpts/hsc_asap7_final_worst_hold.txt`` now hold the release run's worst paths. This layout replaces the rerun's as the signed-off ``hsc_asap7``.
+The project's own checks, run by the same ``make signoff``, pass 19 of 19: all eight chains shift, no control output is unknown after reset, utilization is 55.9%, and the Vt mix is SLVT 0.3%, LVT 34.0% and RVT 65.8%. It was built stage by stage across the session's commits, so the layout of record is the one below, built by one ``make signoff`` from an empty build folder.
+
+Release run from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second clean clone at 3fcb080 ran ``make signoff SIGNOFF_ARGS=--record`` once, from an empty build folder, for both levels. ``hsc_asap7`` there: placement identical in slack to the runs before (+116.4 ps); the tree stage gave 266 clock inverters (269 in the assembled run) with the same slack (+18.7 ps, +5.6 ps); the route stage read +60.2 ps and +4.4 ps with no marker in 2,486 s. The ECO added 75 hold buffers (450 nets on changed cells), removed the wires of all 34,818 routed signal nets and routed again from 7,227 markers to none; extraction read +59.6 ps and +7.8 ps, and neither closing round ran (1,998 s).
+
+``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``): setup +59.6 ps (``excerpts/hsc_asap7_final_worst_setup.txt``), hold +7.8 ps at FF (``excerpts/hsc_asap7_final_worst_hold.txt``), shift +4.27 ns, clock-pin slew 19.5 ps, port registers within 21.7 ps of the clock's mean, drop 0.32%, power 7.71 mW, 4,819 um2 of cells. The project's own checks, run by the same make, pass 19 of 19 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.9%, and the Vt mix is SLVT 0.3%, LVT 34.0% and RVT 65.8%. This is the signed-off ``hsc_asap7``.

@@ -8,14 +8,20 @@ The picture is the routed `hsc_asap7` block of the release run (101.7 x 84.8 um 
 
 ## Status
 
-- **Both levels pass sign-off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 3fcb080 ran `signoff run` on each level: `hsc_asap7` ended `SIGNOFF PASS` with 27 checks passed and 7 not applicable, `hsc_sg13g2` `SIGNOFF PASS` with 28 passed and 6 not applicable (`runs/excerpts/*_release_signoff_summary.txt`).
-- **The project's own checks pass 19 of 19 on `hsc_asap7` and 19 of 20 on `hsc_sg13g2`.** The miss is IHP utilization: the cells fill 59.1% of the fixed core, over the specification's 58% ceiling. It stands in `signoff/pending`, and `make signoff` therefore ends with an error.
-- **How the release run was built.** `hsc_asap7` was built in the release clone from synthesis. Stages whose inputs changed later in the session were rerun there by make: the tree stage onward at 909a79c, and the ECO at 8861888. `hsc_sg13g2` was built by `make gds` in a clean worktree of the same scripts: stages to the route at bb683aa, the tree stage again at 909a79c with an identical database, and the ECO at 8861888. Its build folder was then moved into the clone, where make found every stage up to date by content. A second clean clone at 3fcb080 was running `make signoff` from an empty build folder when these figures were taken (open items).
-- **IHP setup is met**, after four attempts that missed. The sixth run spreads the cells at a global placement density of 0.56, down from 0.64, and detailed routing then loses 0.14 ns against global route instead of 0.85 ns. The ECO removes the chains of single-load buffers that its own setup repair strings. Together they take setup from -0.098 ns to +0.018 ns (runs, Closure of hsc_sg13g2, section Sixth run).
-- **ASAP7's ECO** now routes the whole block again after its hold repair. On the fifth layout, the incremental route had left 324 markers. The full reroute finished with no marker in both runs of this session (runs, Routing hsc_asap7, section Sixth run).
+- **Both levels pass sign-off from one make run.** The release run was `make signoff SIGNOFF_ARGS=--record`, run once in a clean clone at commit 3fcb080 from an empty build folder. It built both levels from synthesis to GDS and views, then ran `signoff run` on each.
+  - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable.
+  - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable.
+  - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, and worst paths in `runs/excerpts/*_final_worst_*.txt`.
+- **The project's own checks**, run by the same make, pass 19 of 19 on `hsc_asap7` and 19 of 20 on `hsc_sg13g2`.
+  - The miss is IHP utilization: the cells fill 59.1% of the fixed core, over the specification's 58% ceiling.
+  - It stands in `signoff/pending`, and `make signoff` therefore ends with an error.
+- **IHP setup is met**, after four attempts that missed.
+  - The sixth run spreads the cells at a global placement density of 0.56, down from 0.64. Detailed routing then loses about 0.14 ns against global route instead of 0.85 ns.
+  - The ECO removes the chains of single-load buffers that its own setup repair strings.
+  - The margin is thin. An earlier run of the same scripts, assembled from stages run at successive commits, met setup by 0.018 ns; the release run met it by 0.011 ns. IHP placement does not repeat exactly (runs, Closure of hsc_sg13g2, sections Sixth run and Release run from an empty build folder).
+- **ASAP7's ECO** now routes the whole block again after its hold repair. The incremental route had left 324 markers on the fifth layout; the full reroute finished with no marker in all three runs of this session (runs, Routing hsc_asap7, section Sixth run).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- The hand-off views of both levels (`make views`) were written by the release run.
-- CI (`.ci/run`, which runs `make ci`): see the open items for the commit it last passed at.
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 3a013fe, in 22 minutes while the machine was also running a full build.
 
 Figures come from the release run at 3fcb080 unless a row says otherwise. The README's own commit is the one that follows that run.
 
@@ -27,21 +33,21 @@ Figures come from the release run at 3fcb080 unless a row says otherwise. The RE
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | same; also in CI |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | 100%, 100% | same; also in CI |
-| Setup slack, func, slow corner | at least 0 | +57.5 ps | +0.018 ns | same |
-| Hold slack, worst corner | at least 0 | +7.3 ps (FF) | +0.042 ns (fast) | same |
-| Setup and hold, mode shift | at least 0 | +4.27 ns, +7.3 ps | +16.35 ns, +0.042 ns | same |
-| Clock-pin slew at typical | 60 ps / 150 ps | 19.3 ps | 104.2 ps | same |
-| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 21.5 ps | 0.170 ns | same |
+| Setup slack, func, slow corner | at least 0 | +59.6 ps | +0.011 ns | same |
+| Hold slack, worst corner | at least 0 | +7.8 ps (FF) | +0.050 ns (fast) | same |
+| Setup and hold, mode shift | at least 0 | +4.27 ns, +7.8 ps | +16.34 ns, +0.050 ns | same |
+| Clock-pin slew at typical | 60 ps / 150 ps | 19.5 ps | 103.0 ps | same |
+| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 21.7 ps | 0.156 ns | same |
 | Fanout at most the cells' limit | 8 on IHP | passed | passed | same |
 | Utilization after routing | 53% to 58% | 55.9% | **59.1% (miss)** | own layout check in the release run |
 | Scan flip-flops, chains | all, 8 | all, 8 chains shift | all, 8 chains shift | own scan shift simulation |
 | SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 65.8% | one Vt | own layout check |
-| Static IR drop | 2% / 3% | 0.33% | 0.10% | full sign-off |
+| Static IR drop | 2% / 3% | 0.32% | 0.11% | full sign-off |
 | Power on the workload | reported | 7.71 mW | 34.3 mW | same |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
 | TopMetal2 drawn (IHP) | none | - | none | own check |
 | Router markers | 0 | 0 | 0 | ECO stages |
-| Cells other than fill | planned 33,000 / 48,000 | 35,320 placed cells | 53,374 placed cells | full sign-off |
+| Cells other than fill | planned 33,000 / 48,000 | 35,327 placed cells | 53,360 placed cells | full sign-off |
 
 ## Open items
 
@@ -50,10 +56,9 @@ Figures come from the release run at 3fcb080 unless a row says otherwise. The RE
   - a smaller setup margin at global route (0.3 ns), now that detailed routing loses only 0.14 ns against it;
   - area recovery at global route.
 - **Closing rounds on IHP stop with signal 11.** The crash is in `grt::GlobalRouter::getPinGridPositions`, called from `rsz::Resizer::makeBufferedNetGroute`, at the round's first move. `scripts/probes/round_crash.tcl` repeats it on the first ECO's database in a bare session: with guides removed, with the parasitics source set again, and with buffer removal skipped. The same session on the route stage's database runs to the end. The cause was not found. make keeps the outputs of the round before, and the sixth run needed no round.
-- **The fully clean release run.** A second clone at 3fcb080, with an empty build folder, was running `make signoff SIGNOFF_ARGS=--record` at the time of this commit. Its result is not in the repository.
-- **The ASAP7 tree stage does not repeat exactly** between sessions: 271 clock inverters in the fifth run, against 269 in both runs of this session.
+- **IHP repeatability.** Placement legalization orients some cells differently from run to run, and the difference grows through global routing. The sixth run's route stage read -0.383 ns and the release run's -0.753 ns (slow corner scaled); both ECOs then met setup, by 0.018 and 0.011 ns.
+- **The ASAP7 tree stage does not repeat exactly:** 271 clock inverters in the fifth run, and 269, 269 and 266 in this session's three runs.
 - **Leakage recovery on ASAP7** is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
-- **CI** (`.ci/run`) passed 6 of 6 in a clean clone with an empty HOME at commit 3a013fe, in 22 minutes with the machine also running a full build.
 - **Repeated report snippets.** The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
 
 ## Using it
