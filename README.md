@@ -21,7 +21,7 @@ The picture is the routed `hsc_asap7` block of the release run (101.7 x 84.8 um 
   - The margin is thin. An earlier run of the same scripts, assembled from stages run at successive commits, met setup by 0.018 ns; the release run met it by 0.011 ns. IHP placement does not repeat exactly (runs, Closure of hsc_sg13g2, sections Sixth run and Release run from an empty build folder).
 - **ASAP7's ECO** now routes the whole block again after its hold repair. The incremental route had left 324 markers on the fifth layout; the full reroute finished with no marker in all three runs of this session (runs, Routing hsc_asap7, section Sixth run).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 3a013fe, in 22 minutes while the machine was also running a full build.
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit cfc6459 (and at 3a013fe before the last records).
 
 Figures come from the release run at 3fcb080 unless a row says otherwise. The README's own commit is the one that follows that run.
 
