@@ -85,3 +85,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 106.056 x 89.100 um, 1.2:1, drawn for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9450.0
