@@ -47,7 +47,12 @@ proc band_members {stage} {
     }
     set expected 130
   }
-  set members [lsort -unique $members]
+  # Sorted by name: a handle's text holds its memory address, so a sort on handles gave the group a different
+  # order in each run, and detailed placement then legalized the band differently (two builds of 3fcb080
+  # differed first in place.odb, at the band registers).
+  set named {}
+  foreach inst $members { dict set named [$inst getName] $inst }
+  set members [lmap name [lsort [dict keys $named]] { dict get $named $name }]
   # 128 data registers, one valid register and one clock gate in each stage.
   if {[llength $members] != $expected} {
     error "pass-through $stage band: [llength $members] members found, $expected expected"
