@@ -33,6 +33,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set synth_period_ps 1000
 set abc_driver BUFx2_ASAP7_75t_R
 set abc_load 3.898
+# ABC's buffer cells (name pattern, input, output), taken out after mapping
+set abc_buffer {BUFx* A Y}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set clock_gate_map clock_gate_asap7.v
@@ -68,6 +70,7 @@ set grid_layer_rc {{M8 8.4e-3} {M9 8.9e-3}}
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}
 set setup_margin 0
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 

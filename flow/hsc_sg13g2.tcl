@@ -16,6 +16,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set synth_period_ps 6024
 set abc_driver sg13g2_buf_4
 set abc_load 6.0
+# ABC's buffer cells (name pattern, input, output), taken out after mapping
+set abc_buffer {sg13g2_buf_* A X}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 # Loads that one tie cell serves, within a square of this size (um); the cells' fanout limit is 8
@@ -54,6 +56,13 @@ set grid_layer_rc {}
 # rim stayed empty (fifth run, runs/pictures/hsc_sg13g2_routed.png), and the detailed route lost 1.06 ns of
 # setup against the global route (runs, Closure of hsc_sg13g2). At 0.56 the same cells take about 85% of it.
 set place_density 0.56
+# Timing-driven placement's repairs stay virtual: they weight the nets but are not kept. Kept, its second
+# repair replaced 3,562 buffers by 10,181 at an overflow of 0.19 (+65,457 um2), and the placed block came to
+# 10,577 repair buffers (94,904 um2) with a worst slack of -0.141 ns after placement (release run at
+# 3fcb080, logs/place.log and reports/place_summary.txt); the routed block then filled 59.1% of the core
+# against the specification's 58%. Unkept, repair_design and repair_timing after placement add what the
+# fanout limit and the timing need.
+set place_options {-keep_resize_below_overflow 0}
 set setup_margin 0
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -11,7 +11,7 @@ global_placement -skip_io -density $place_density
 source $flow_dir/stitch.tcl
 set pin_options {}
 source $flow_dir/pins.tcl
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # ELECTRICAL REPAIR
 source $flow_dir/ties.tcl

@@ -48,6 +48,32 @@ setundef -zero
 abc -script $flow_dir/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $synth_period_ps
 splitnets
 opt_clean -purge
+
+# ABC'S BUFFERS
+# ABC's buffering step fans its nets out through buffers (41,608 of 81,146 cells in the release run's IHP
+# netlist at 3fcb080), which the floorplan stage removed anyway. They are taken out here, so that the
+# netlist, its equivalence proof and its gate-level runs carry the logic. Each buffer becomes a wire, which
+# opt_clean then merges. Buffers that touch a port stay, so that no port is joined straight to another.
+lassign $abc_buffer cell_pattern buffer_in buffer_out
+set buffer_cells {}
+foreach lib $libs {
+  set text [read [set file [open $lib]]]
+  close $file
+  foreach {- name} [regexp -all -inline {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {
+    if {[string match $cell_pattern $name]} { lappend buffer_cells $name }
+  }
+}
+set buffer_cells [lsort -unique $buffer_cells]
+if {![llength $buffer_cells]} { error "no buffer cell matches $cell_pattern in the synthesis libraries" }
+set map [open $build/unbuffer_map.v w]
+puts $map "// Written by flow/synth.tcl: each of ABC's buffer cells becomes a wire."
+foreach name $buffer_cells {
+  puts $map "module $name (input $buffer_in, output $buffer_out);\n  assign $buffer_out = $buffer_in;\nendmodule"
+}
+close $map
+tee -o $build/reports/synth_buffers_before.txt stat
+techmap -map $build/unbuffer_map.v t:$cell_pattern x:* %x1 %d
+opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
 # REPORTS
