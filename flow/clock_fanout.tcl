@@ -89,3 +89,78 @@ proc split_clock_fanout {} {
   }
   return $split
 }
+
+# LEAF DEPTH
+# Where sinks do not divide into whole clusters, the tree builder hangs the leftover registers straight on a
+# branch buffer beside that buffer's leaf buffers, one level above their neighbours. Under the IHP generator's
+# loop gate, 13 of 386 registers sat at level 6 and the rest at 7, and were clocked up to 0.30 ns early
+# against their own group (release run at 3fcb080). Each such group of registers gets a leaf buffer of its
+# own, of the same cell as its neighbours' leaf buffers, so every leaf of a branch lies at the same depth.
+proc is_clock_gate {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential]} { return 0 }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {GCLK GCK ENA GATE}} { return 1 }
+  }
+  return 0
+}
+
+proc balance_leaf_depth {} {
+  set block [ord::get_db_block]
+  set limit 8
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        if {![is_clock_gate $inst]} { lappend registers $iterm }
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    set master [[lindex $buffers 0] getMaster]
+    set in_pin ""
+    set out_pin ""
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} { set in_pin [$mterm getName] } else { set out_pin [$mterm getName] }
+    }
+    set loads {}
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set name [$net getName]_leaf$g
+      set inst [odb::dbInst_create $block $master clkbuf_leaf_$name]
+      if {$inst eq "NULL"} { error "leaf buffer for [$net getName] could not be made" }
+      set leaf_net [odb::dbNet_create $block $name]
+      if {$leaf_net eq "NULL"} { error "leaf net $name could not be made" }
+      $leaf_net setSigType CLOCK
+      $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm $in_pin] connect $net
+      [$inst findITerm $out_pin] connect $leaf_net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr added
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "leaf depth: $added leaf buffers added"
+  return $added
+}

@@ -11,9 +11,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_options -repair_clock_nets
 source $flow_dir/clock_fanout.tcl
+source $flow_dir/latency.tcl
 split_clock_fanout
+balance_leaf_depth
 estimate_parasitics -placement
-write_report cts_skew_before_repair.txt { report_clock_skew -digits 3 }
+write_report cts_skew_before_repair.txt {
+  report_clock_skew -digits 3
+  report_gated_groups
+}
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 # The constraints are read again so that every port delay counts from the mean register arrival.
@@ -41,6 +46,7 @@ write_report cts_timing.txt {
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
   report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
 }
+write_report cts_gated_groups.txt { report_gated_groups }
 write_report cts_summary.txt {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3

@@ -43,3 +43,53 @@ proc report_port_registers {} {
       $count $worst $worst_name]
   }
 }
+
+# Clock arrival spread inside each gated group: the registers behind one clock gate, or behind none.
+proc report_gated_groups {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  dict for {clock registers} [register_arrivals] { set arrivals [dict merge $arrivals $registers] }
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm isClocked]} { set clock_pin $iterm }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    set depth 0
+    set root ""
+    while {$root eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq ""} {
+        set root [lindex [lmap bterm [$net getBTerms] { $bterm getName }] 0]
+        if {$root eq ""} { error "clock net [$net getName] has no driver" }
+      } elseif {[[$driver getMaster] isSequential]} {
+        set root [$driver getName]
+      } else {
+        set inputs [lmap iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+        }]
+        if {[llength $inputs] != 1} { error "clock path of [$inst getName] meets [$driver getName]" }
+        set net [[lindex $inputs 0] getNet]
+        incr depth
+      }
+    }
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    if {![dict exists $arrivals $name]} continue
+    dict lappend groups $root [list $depth [sta::time_sta_ui [dict get $arrivals $name]]]
+  }
+  puts [format "%-45s %8s %-10s %9s %9s %9s" group registers depths earliest latest spread]
+  foreach root [lsort [dict keys $groups]] {
+    set members [dict get $groups $root]
+    set depths [lsort -integer -unique [lmap member $members { lindex $member 0 }]]
+    set times [lmap member $members { lindex $member 1 }]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%-45s %8d %-10s %9.3f %9.3f %9.3f" $root [llength $members] [join $depths ,] $earliest $latest \
+      [expr {$latest - $earliest}]]
+  }
+}
