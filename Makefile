@@ -151,9 +151,10 @@ ir: $(BUILD)/place.odb
 	$(call run,ir,openroad -no_init -exit flow/ir.tcl)
 
 # HAND-OFF VIEWS
-# One session for each corner, then one for the corner-free views, which checks them all.
+# One session for each corner, one for each mode's SDC, then one for the corner-free views, which checks them all.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 VIEWS_INPUTS = $(BUILD)/final.odb flow/views.tcl $(BACK_COMMON)
 
 views: $(VIEWS)/braintree_hsc.lef
@@ -164,7 +165,10 @@ $(BUILD)/views.stamp: $(BUILD)/final.odb FORCE
 $(VIEWS)/braintree_hsc_%.lib: $(BUILD)/views.stamp
 	$(call run,views_$*,CORNER=$* openroad -no_init -exit flow/views.tcl)
 
-$(VIEWS)/braintree_hsc.lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/braintree_hsc_$(corner).lib) $(BUILD)/final.gds
+$(VIEWS)/braintree_hsc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/braintree_hsc_$(corner).lib)
+	$(call run,views_$*,MODE=$* openroad -no_init -exit flow/views.tcl)
+
+$(VIEWS)/braintree_hsc.lef: $(foreach mode,$(VIEW_MODES),$(VIEWS)/braintree_hsc_$(mode).sdc) $(BUILD)/final.gds
 	$(call run,views,CORNER=none openroad -no_init -exit flow/views.tcl)
 
 views-%:

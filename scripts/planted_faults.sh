@@ -18,7 +18,10 @@ faults="scan_shift:skip_flop:^FAIL\ chain\ 3
 scan_shift:crossed_chains:^FAIL\ chain\ [12]
 reset_x:open_ready:^FAIL\ hop_ready
 layout_checks:utilization:^FAIL\ utilization
-clock_slew:clock_slew:^FAIL\ clock-path\ slew"
+clock_slew:clock_slew:^FAIL\ clock-path\ slew
+read_views:liberty_pin:^FAIL\ .*no\ arc
+read_views:sdc_source:^FAIL\ .*source
+read_views:lef_pin:^FAIL\ .*hop_start"
 case $level in
     hsc_asap7) faults="$faults
 layout_checks:vt_mix:^FAIL\ Vt\ mix" ;;

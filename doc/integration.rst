@@ -1,0 +1,734 @@
+Braintree-HSC integration
+=========================
+
+Braintree-HSC is delivered as two flat, logic-only hard blocks with the top module ``braintree_hsc``: ``hsc_asap7`` on ASAP7 with a 1.0 GHz sample clock, and ``hsc_sg13g2`` on IHP SG13G2 with a 166 MHz sample clock. Each block has two asynchronous clocks, ``clk`` and ``ring_clk``, and is signed off in two modes, ``func`` and ``shift``. The ports and their behaviour are given in the interface note (Braintree-HSC interface). This note gives what the chip needs to place, connect, time and test each block.
+
+Two runs give the figures, and each figure names its run:
+
+- **release run**: ``make signoff SIGNOFF_ARGS=--record`` at commit 3fcb080 from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures.
+- **read-back**: ``scripts/read_views.sh LEVEL`` on views that ``flow/views.tcl`` wrote from the release run's ``final.odb``. The release run's own views hold a single SDC, so the views were written again with the SDC of each mode. The models and SPEF differ from the release run's only in the order of the arcs and the date line. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release run.
+
+hsc_asap7
+---------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) around a core of 101.736 x 84.780 um. Signal pins are on M4 (west and east edges) and M5 (north and south edges). Positions are pin centres along the edge, x from the west edge for north and south pins and y from the south edge for west and east pins (read-back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Bits
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - 44.556
+   * - ``rst_n``
+     - 1
+     - west
+     - M4
+     - 48.300
+   * - ``s_axis_tdata``
+     - 32
+     - west
+     - M4
+     - 19.404 to 41.292
+   * - ``s_axis_tvalid``
+     - 1
+     - west
+     - M4
+     - 61.260
+   * - ``s_axis_tready``
+     - 1
+     - west
+     - M4
+     - 60.780
+   * - ``m_axis_tdata``
+     - 32
+     - east
+     - M4
+     - 41.100 to 64.716
+   * - ``m_axis_tvalid``
+     - 1
+     - east
+     - M4
+     - 62.700
+   * - ``hop_start``
+     - 24
+     - north
+     - M5
+     - 6.732 to 22.380
+   * - ``hop_band``
+     - 2
+     - north
+     - M5
+     - 18.060 to 19.404
+   * - ``hop_ready``
+     - 1
+     - north
+     - M5
+     - 22.956
+   * - ``hop_valid``
+     - 1
+     - north
+     - M5
+     - 23.148
+   * - ``pt_in_data``
+     - 128
+     - north
+     - M5
+     - 33.420 to 70.668
+   * - ``pt_in_valid``
+     - 1
+     - north
+     - M5
+     - 57.612
+   * - ``ring_in_data``
+     - 8
+     - north
+     - M5
+     - 79.596 to 80.268
+   * - ``ring_in_valid``
+     - 1
+     - north
+     - M5
+     - 80.364
+   * - ``ring_out_data``
+     - 8
+     - north
+     - M5
+     - 80.460 to 81.132
+   * - ``ring_out_valid``
+     - 1
+     - north
+     - M5
+     - 81.228
+   * - ``ring_rst_n``
+     - 1
+     - north
+     - M5
+     - 81.324
+   * - ``ring_clk``
+     - 1
+     - north
+     - M5
+     - 81.420
+   * - ``pt_out_data``
+     - 128
+     - south
+     - M5
+     - 35.628 to 72.588
+   * - ``pt_out_valid``
+     - 1
+     - south
+     - M5
+     - 59.148
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - 2.892
+   * - ``test_mode``
+     - 1
+     - south
+     - M5
+     - 3.468
+   * - ``scan_in``
+     - 8
+     - south
+     - M5
+     - 6.252 to 26.508
+   * - ``scan_out``
+     - 8
+     - south
+     - M5
+     - 79.596 to 94.476
+   * - ``VDD``, ``VSS``
+     - 1, 1
+     - over the block
+     - M9
+     - 20 straps each
+
+Pass-through
+~~~~~~~~~~~~
+
+The chip's capture-to-DMA route crosses the block on the pass-through bus: ``pt_in_data`` (128 bits) and ``pt_in_valid`` enter on the north edge and leave as ``pt_out_data`` and ``pt_out_valid`` on the south edge, about 2 um further east. The bus has two register stages on ``clk`` and no logic on the data. A beat sampled at edge ``k`` leaves right after edge ``k + 1``. The stages have no reset and keep running through either reset. Stage 1 sits in a fenced band just inside the north edge and stage 2 inside the south edge, and the route between them runs north to south on M5 and M7 through the middle half of the block.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, hold and setup
+   * - ``clk``
+     - west edge, middle
+     - the chip's sample clock
+     - 1.000 ns
+     - 10 ns
+     - 10 ps and 30 ps
+   * - ``ring_clk``
+     - north edge, east part
+     - the chip's ring clock
+     - 10 ns
+     - 10 ns
+     - 10 ps and 30 ps
+
+The two clocks are asynchronous, and every crossing is inside the block. A port budget is the share of its clock's period that the chip may use outside the block, on the way to an input or after an output. It is counted from the clock's mean arrival at the block's port registers, not from the clock pin, so the chip's tree should reach the block's clock pins early by the latency below. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip's share
+     - Chip's time
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` in, ``s_axis_tready`` out
+     - ``clk``
+     - 40%
+     - 0.40 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid`` out
+     - ``clk``
+     - 40%
+     - 0.40 ns
+   * - ``hop_valid``, ``hop_band``, ``hop_start`` in, ``hop_ready`` out
+     - ``clk``
+     - 55%
+     - 0.55 ns
+   * - ``pt_in_*`` in, ``pt_out_*`` out
+     - ``clk``
+     - 45%
+     - 0.45 ns
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 50%
+     - 5.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 50%
+     - 5.0 ns in ``shift``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 50%
+     - 5.0 ns in ``shift``
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean latency at the port registers, slow, typical, fast
+     - Spread of the port registers around it
+     - Run
+   * - ``clk``
+     - 0.271, 0.198, 0.157 ns
+     - 21.7 ps at most (limit 50 ps)
+     - release run, sign-off ``clocks``
+   * - ``ring_clk``
+     - 0.113, 0.083, 0.066 ns
+     - 3.5 ps at most
+     - release run, sign-off ``clocks``
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin. Both edges of each pin are synchronized by two flip-flops into every domain that uses it, and one more flip-flop drives the logic, so the logic is reset synchronously and both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - 4 ``ring_clk`` periods, 40 ns
+     - sample index, held descriptors, terms (the correction returns to unity), sample-path valid bits and ``m_axis_tdata``, ``rejected`` and its count, ``band``, ``band_active``, the sample side of the ring handshake; sets ``sample_reset``
+     - table and shadow entries, pass-through, ring side
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` periods, 40 ns
+     - table and shadow entries, ring frame state, read buffer, ring flags and counts, the ring side of the handshake
+     - sample stream, descriptors, terms in progress, pass-through
+
+During a sample reset ``s_axis_tready`` and ``hop_ready`` are low, and frames addressed to the node return as not taken. A ring reset drops a transfer in flight and cuts a frame that is passing, so the next node sees a short frame and discards it.
+
+At power-up the flip-flops start unknown, and no flip-flop has an asynchronous reset. We bring the block up as follows:
+
+1. Hold ``scan_en`` and ``test_mode`` at 0.
+2. Start ``clk`` and ``ring_clk``.
+3. Hold ``rst_n`` and ``ring_rst_n`` low together for at least four ``ring_clk`` periods, then release them.
+4. Start transfers once ``s_axis_tready`` and ``hop_ready`` are high. A transfer in the first clock with ready high is accepted.
+5. Expect ``pt_out_valid`` to be defined two ``clk`` edges after ``pt_in_valid`` is, and ``pt_out_data`` only after the first beat has passed.
+
+The four-state simulation of the release run followed this order, releasing both resets at once after four ``ring_clk`` periods, and found every control output known at each ``clk`` sample after the release. The specification does not order the release of the two resets.
+
+Scan
+~~~~
+
+Every flip-flop is scanned, 3,680 in eight chains. No chain crosses a clock, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Note
+   * - 0
+     - ``clk``
+     - 482
+     -
+   * - 1 to 6
+     - ``clk``
+     - 483 each
+     - ``scan_out`` is the inverse of the bit shifted in
+   * - 7
+     - ``ring_clk``
+     - 300
+     -
+
+The chain lengths come from the scan shift simulation of the release run, which shifted 728 bits through each chain. The protocol is:
+
+- ``test_mode`` is 1 for the whole test session. It bypasses the reset synchronizers, so the reset pins act at the next clock edge.
+- ``scan_en`` is 1 while shifting. It opens every clock gate, and the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``.
+- Both clocks run at the shift period of 10 ns while shifting, and the tester holds both resets high.
+- The flow times ``scan_en`` and ``test_mode`` into every flip-flop over one shift period, so they must change only between shift clock edges.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supply
+     - 0.7 V, pins ``VDD`` and ``VSS`` on M9
+   * - Rails
+     - M1 and M2 followpins
+   * - Straps
+     - M9 0.4 um wide at 5.13 um pitch per net (``VDD`` and ``VSS`` 2.565 um apart), M8 0.12 um wide at 10.26 um pitch
+   * - Power on the workload
+     - 7.71 mW (release run)
+   * - Static drop, worst rail
+     - 0.32% (2.26 mV on ``VSS``, 2.19 mV on ``VDD``), release run, with every M9 pin shape ideally fed
+
+The static drop limit of 2% per rail is shared between the levels, since their drops add. The block uses 0.32%, which leaves 1.68% for the chip's own grid. The block was judged with every M9 strap fed. A feed every 51.3 um, which leaves most straps fed sideways through the 0.12 um M8 straps, drops 1.5% to 6% by a mesh estimate (design review, GR-1), so the chip must feed every M9 strap or widen its own distribution above M9.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals inside the block route on M2 to M7, and M8 and M9 carry only the grid. The abstract LEF obstructs M1 to M9 over the whole outline, so the chip routes nothing across the block. M8 holds a strap only every 10.26 um, but the abstract does not offer the tracks between them. Chip signals go around the block, and the pass-through bus is the route from north to south.
+
+Views
+~~~~~
+
+Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_asap7``, which ``make signoff`` runs for both levels. Within it, one session for each corner writes that corner's SPEF and timing model, one session for each mode writes that mode's SDC, and a last session writes the abstract, both netlists and the Vt mix, copies the GDS that ``make gds`` wrote, and checks that every view is present and that every port has its pin. ``scripts/read_views.sh hsc_asap7`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read-back
+   * - Layout
+     - ``braintree_hsc.gds``
+     - one top cell ``braintree_hsc`` over 144 cells, outline 106.056 x 89.100 um, database unit 0.25 nm
+   * - Abstract
+     - ``braintree_hsc.lef``
+     - class BLOCK, 393 signal pins (324 on M5, 69 on M4), one for each netlist port, every one on the outline, ``VDD`` and ``VSS`` 20 shapes each on M9
+   * - Netlist, and with supplies
+     - ``braintree_hsc.v``, ``braintree_hsc_power.v``
+     - 77,607 instances in both, each with ``VDD`` and ``VSS`` in the second
+   * - SDC of each mode
+     - ``braintree_hsc_func.sdc``, ``braintree_hsc_shift.sdc``
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +59.58 ps in ``func`` (release run sign-off +59.6 ps) and +4,258 ps in ``shift``
+   * - Timing model of each corner
+     - ``braintree_hsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
+   * - Parasitics of each corner
+     - ``braintree_hsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - 35,270 nets each, read in the block's timing
+   * - Vt mix
+     - ``braintree_hsc_vt_mix.txt``
+     - 65.8% RVT, 34.0% LVT, 0.3% SLVT of 35,327 cells
+
+The SDC values are in ps and fF, which each file states with ``set_units``. Fill, decap and tap cells are in both netlists, and the 22 such masters have no Liberty, so OpenSTA reads them as black boxes.
+
+Each model was compared with the block timed in OpenROAD from ``final.odb`` with the corner's SPEF and the ``func`` SDC, under the conditions that the model was written in (ideal input edges, 4 fF on the outputs). The input figure is the setup of a port against its registers (data delay from the port, less the clock latency, plus setup), and the output figure is the clock-to-output delay, each at the worst register of the port. The tolerance is 2.5% of the sample clock period, 25 ps, because the models read up to about 2% of the period short of the block at every port, always on the optimistic side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup, largest difference
+     - Clock to output, largest difference
+     - Shortest clock to output under the model
+     - Run
+   * - slow
+     - -19.3 ps (``scan_in[5]``)
+     - -13.6 ps (``scan_out[3]``)
+     - 67.3 ps
+     - read-back
+   * - typical
+     - -14.0 ps (``s_axis_tvalid``)
+     - -9.8 ps (``scan_out[3]``)
+     - 43.9 ps
+     - read-back
+   * - fast
+     - -10.9 ps (``scan_in[5]``)
+     - -7.9 ps (``scan_out[3]``)
+     - 34.2 ps
+     - read-back
+
+With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences grow to -18.0 ps on inputs and -25.0 ps on outputs at the slow corner (read-back).
+
+hsc_sg13g2
+----------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Bits
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``s_axis_tdata``
+     - 32
+     - west
+     - Metal3
+     - 149.100 to 810.180
+   * - ``clk``
+     - 1
+     - west
+     - Metal3
+     - 525.420
+   * - ``rst_n``
+     - 1
+     - west
+     - Metal3
+     - 833.700
+   * - ``s_axis_tready``
+     - 1
+     - west
+     - Metal3
+     - 851.340
+   * - ``s_axis_tvalid``
+     - 1
+     - west
+     - Metal3
+     - 856.380
+   * - ``m_axis_tdata``
+     - 32
+     - east
+     - Metal3
+     - 510.300 to 679.980
+   * - ``m_axis_tvalid``
+     - 1
+     - east
+     - Metal3
+     - 607.740
+   * - ``hop_band``
+     - 2
+     - north
+     - Metal2
+     - 28.320 to 30.240
+   * - ``hop_start``
+     - 24
+     - north
+     - Metal2
+     - 36.000 to 312.480
+   * - ``hop_ready``
+     - 1
+     - north
+     - Metal2
+     - 306.720
+   * - ``hop_valid``
+     - 1
+     - north
+     - Metal2
+     - 308.640
+   * - ``pt_in_data``
+     - 128
+     - north
+     - Metal2
+     - 354.720 to 876.960
+   * - ``pt_in_valid``
+     - 1
+     - north
+     - Metal2
+     - 576.480
+   * - ``ring_in_data``
+     - 8
+     - north
+     - Metal2
+     - 940.320 to 947.040
+   * - ``ring_in_valid``
+     - 1
+     - north
+     - Metal2
+     - 948.000
+   * - ``ring_out_data``
+     - 8
+     - north
+     - Metal2
+     - 948.960 to 955.680
+   * - ``ring_out_valid``
+     - 1
+     - north
+     - Metal2
+     - 956.640
+   * - ``ring_rst_n``
+     - 1
+     - north
+     - Metal2
+     - 957.600
+   * - ``ring_clk``
+     - 1
+     - north
+     - Metal2
+     - 958.560
+   * - ``scan_en``
+     - 1
+     - south
+     - Metal2
+     - 11.040
+   * - ``scan_in``
+     - 8
+     - south
+     - Metal2
+     - 55.200 to 312.480
+   * - ``test_mode``
+     - 1
+     - south
+     - Metal2
+     - 309.600
+   * - ``pt_out_data``
+     - 128
+     - south
+     - Metal2
+     - 313.440 to 896.160
+   * - ``pt_out_valid``
+     - 1
+     - south
+     - Metal2
+     - 585.120
+   * - ``scan_out``
+     - 8
+     - south
+     - Metal2
+     - 940.320 to 1,132.320
+   * - ``VDD``, ``VSS``
+     - 1, 1
+     - over the block
+     - TopMetal1
+     - 32 and 33 straps
+
+Pass-through
+~~~~~~~~~~~~
+
+The pass-through bus behaves as on hsc_asap7. It enters on the north edge (354.720 to 876.960 um) and leaves on the south edge (313.440 to 896.160 um), so the bits are spread wider on the south edge than on the north. The route between the two stages runs north to south on Metal4.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, hold and setup
+   * - ``clk``
+     - west edge, middle
+     - the chip's sample clock
+     - 6.024 ns
+     - 40 ns
+     - 50 ps and 180 ps
+   * - ``ring_clk``
+     - north edge, east part
+     - the chip's ring clock
+     - 40 ns
+     - 40 ns
+     - 50 ps and 180 ps
+
+The budgets have the same shares and the same reference as on hsc_asap7. They assume an ``sg13g2_buf_4`` driving each input and 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip's share
+     - Chip's time
+   * - ``s_axis_*`` in and out, ``m_axis_*`` out
+     - ``clk``
+     - 40%
+     - 2.410 ns
+   * - ``hop_*`` in and out
+     - ``clk``
+     - 55%
+     - 3.313 ns
+   * - ``pt_in_*`` in, ``pt_out_*`` out
+     - ``clk``
+     - 45%
+     - 2.711 ns
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 50%
+     - 20 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (bits 6:0), ``ring_clk`` (bit 7)
+     - 50%
+     - 20 ns in ``shift``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean latency at the port registers, slow, typical, fast
+     - Spread of the port registers around it
+     - Run
+   * - ``clk``
+     - 1.866, 1.169, 0.776 ns
+     - 0.156 ns at most (limit 0.3 ns)
+     - release run, sign-off ``clocks``
+   * - ``ring_clk``
+     - 0.888, 0.553, 0.365 ns
+     - 0.021 ns at most
+     - release run, sign-off ``clocks``
+
+Resets
+~~~~~~
+
+Resets, the power-up order and the reset of one domain alone are as on hsc_asap7. The minimum low time of each reset is four ``ring_clk`` periods, 160 ns, which is 26 ``clk`` periods. The four-state simulation of the release run found every control output known after the release, as on hsc_asap7.
+
+Scan
+~~~~
+
+The chains and the protocol are as on hsc_asap7, with the shift period of 40 ns on both clocks. Chain 0 has 482 flip-flops, chains 1 to 6 have 483 each and chain 7 on ``ring_clk`` has 300. No chain inverts (scan shift simulation, release run).
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supply
+     - 1.2 V, pins ``VDD`` and ``VSS`` on TopMetal1
+   * - Rails
+     - Metal1 followpins 0.44 um wide
+   * - Straps
+     - TopMetal1 and Metal5, 2.2 um wide at 37.8 um pitch
+   * - Power on the workload
+     - 34.3 mW (release run)
+   * - Static drop, worst rail
+     - 0.11% (1.33 mV on ``VSS``, 1.02 mV on ``VDD``), release run, with every TopMetal1 pin shape ideally fed
+
+The block uses 0.11% of the 3% limit per rail, which leaves 2.89% for the chip's grid.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps and supply pins. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 belongs to the chip: the block draws nothing on it (read-back, and the project's own TopMetal2 check in the release run), and the abstract leaves it free over the whole block. The chip's TopMetal2 over the block, its straps and rings included, must keep the kit's rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - TM2.a, minimum width
+     - 2.0 um
+   * - TM2.b, minimum space
+     - 2.0 um
+   * - TM2.bR, minimum space where at least one line is wider than 5.0 um and the two run side by side for more than 50.0 um
+     - 5.0 um
+   * - TM2.c and TM2.d, global density
+     - 25% to 70%
+
+The values are from the kit's main design rules, section 5.25 TopMetal2, as listed with its KLayout deck. A chip strap wider than 5 um that crosses the block's full height of 1,050.84 um meets the condition of TM2.bR, so it must keep 5.0 um from every TopMetal2 line beside it. The chip reaches the block's TopMetal1 supply straps through TopVia2.
+
+Views
+~~~~~
+
+The views are those of hsc_asap7, built by ``make views LEVEL=hsc_sg13g2`` into ``build/hsc_sg13g2/views``, without the Vt mix, since the library has one Vt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read-back
+   * - Layout
+     - one top cell ``braintree_hsc`` over 64 cells, outline 1,253.280 x 1,050.840 um, database unit 1 nm, nothing on TopMetal2 (layer 134)
+   * - Abstract
+     - class BLOCK, 393 signal pins (324 on Metal2, 69 on Metal3), one for each netlist port, every one on the outline, ``VDD`` 32 and ``VSS`` 33 shapes on TopMetal1
+   * - Netlists
+     - 115,794 instances in both, each with ``VDD`` and ``VSS`` in the second
+   * - SDC of each mode
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0107 ns in ``func`` (release run sign-off +0.011 ns) and +16.343 ns in ``shift``
+   * - Timing models
+     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
+   * - Parasitics
+     - 52,824 nets each, read in the block's timing
+
+The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock period, 0.15 ns, for the reason given for hsc_asap7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup, largest difference
+     - Clock to output, largest difference
+     - Shortest clock to output under the model
+     - Run
+   * - slow
+     - -0.136 ns (``s_axis_tvalid``)
+     - -0.058 ns (``pt_out_data[63]``)
+     - 0.409 ns
+     - read-back
+   * - typical
+     - -0.086 ns (``hop_start[2]``)
+     - -0.032 ns (``pt_out_data[35]``)
+     - 0.269 ns
+     - read-back
+   * - fast
+     - -0.057 ns (``pt_in_data[80]``)
+     - -0.021 ns (``pt_out_data[35]``)
+     - 0.155 ns
+     - read-back
+
+With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are -0.088 ns on inputs and -0.142 ns on outputs (read-back).
+
+Limits and open items
+---------------------
+
+- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 34.2 ps (hsc_asap7) and 0.155 ns (hsc_sg13g2) under the model (read-back). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **IHP utilization** is 59.1% of the fixed core against the specification's 58% ceiling (release run). It stands on the pending list of sign-off.
+- **IHP setup margin** is +0.011 ns at the slow corner (release run). Placement does not repeat exactly, and an earlier run of the same scripts met setup by 0.018 ns, so each release run brings its own figure.
+- **Closing rounds of the IHP ECO stop with signal 11** in the resizer, and the cause was not found. The release run needed no round.
+- **The ASAP7 clock tree does not repeat exactly** (266 to 271 clock inverters in the last four runs), so latency and port-register spread can change slightly with each release run.
+- **Leakage recovery** is not in the ASAP7 flow of the release run.
+- **Only ``func`` and ``shift`` are signed off.** Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own.
+- **The M9 feed of hsc_asap7** relies on the chip feeding every strap (design review, GR-1).
