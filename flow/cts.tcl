@@ -3,6 +3,7 @@ source $flow_dir/$::env(LEVEL)_back.tcl
 read_db $build/place.odb
 read_constraints
 source $rc_script
+if {$slow_wire_scale != 1.0} { scale_slow_wires $slow_wire_scale }
 if {$clock_wire_layer ne ""} { set_wire_rc -clock -layer $clock_wire_layer }
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -29,7 +30,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -22,7 +22,7 @@ write_report grt_summary_before_repair.txt {
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -72,6 +72,8 @@ set grid_layer_rc {{M8 8.4e-3} {M9 8.9e-3}}
 set place_density 0.62
 set place_options {}
 set setup_margin 0
+set slow_wire_scale 1.0
+set repair_design_options {}
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # SCAN

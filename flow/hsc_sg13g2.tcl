@@ -64,6 +64,14 @@ set place_density 0.56
 # fanout limit and the timing need.
 set place_options {-keep_resize_below_overflow 0}
 set setup_margin 0
+# Placement estimates read long nets short of the slow corner's extraction: 1.09 below 0.005 pF, 1.16 to
+# 0.02 pF, 1.24 to 0.05 pF and 1.28 above (scripts/probes/wire_caps.tcl, ECO of the sixth run). The repairs
+# before routing and in the ECO scale the slow corner's estimates to match.
+set slow_wire_scale 1.25
+# The cells' slew limit of 2.51 ns lets a single-strength gate drive a long net. After run A's ECO the worst
+# paths ended in such gates (sg13g2_nand3_1 into 0.171 pF at 2.34 ns, sg13g2_o21ai_1 into 0.104 pF at
+# 1.57 ns), so every repair_design holds slews to half the limit.
+set repair_design_options {-slew_margin 50}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SCAN

@@ -55,3 +55,11 @@ proc save {stage} {
   write_db $::build/$stage.odb.tmp
   file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
 }
+
+# Slow-corner wire estimates scaled to extraction
+proc scale_slow_wires {scale} {
+  set corner [sta::find_scene slow]
+  set_wire_rc -corner slow -signal \
+    -resistance [expr {$scale * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $corner] * 1e-6}]]}] \
+    -capacitance [expr {$scale * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $corner] * 1e-6}]]}]
+}

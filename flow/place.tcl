@@ -2,6 +2,7 @@ source [file dirname [info script]]/open.tcl
 read_db $build/pdn.odb
 read_constraints
 source $rc_script
+if {$slow_wire_scale != 1.0} { scale_slow_wires $slow_wire_scale }
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -17,7 +18,7 @@ global_placement -timing_driven -density $place_density {*}$place_options
 source $flow_dir/ties.tcl
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
