@@ -49,7 +49,7 @@ We synthesized the full RTL on both levels with the flow's synthesis script (``f
      - 57,729
      - 1,641,719
 
-Each term costs about 10,100 cells on ASAP7 and 11,800 on IHP (the generator loop with its staging register and active step factor, and the table slice). The planned placed sizes are 45,000 and 30,000 cells. Placement removes ABC's buffers and adds repair buffers, which on earlier blocks came to between 0 and 20% of the logic cells. Over that whole range the relative misses are:
+Each term costs about 10,100 cells on ASAP7 and 11,800 on IHP (the generator loop with its staging register and active step factor, and the table slice). The planned placed sizes are 45,000 and 30,000 cells. Placement removes ABC's buffers and adds repair buffers. Their number was not known before the first placement, so a growth of 0 to 20% of the logic cells was assumed here. Over that assumed range the relative misses are:
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +74,7 @@ Each term costs about 10,100 cells on ASAP7 and 11,800 on IHP (the generator loo
 ``TERMS = 2`` gives the smallest larger miss whatever the repair growth, so it is the value set in the RTL. It still misses both estimates, so the specification's planned sizes are corrected to the measured placed counts once both levels have placed. The function is neither padded nor cut.
 
 The IHP run at ``TERMS = 3`` shows how unevenly ABC buffers a netlist on that kit (48,866 buffers against 7,830 at ``TERMS = 2``). Sizes are therefore compared without buffers.
+
+The growth was later measured on the release run at 3fcb080 (``scripts/area_growth.py``). From the logic cells of synthesis to the cells after the ECO, leaving out taps, fill and ABC's buffers, hsc_asap7 grew from 31,194 to 35,327 cells (+13%) and hsc_sg13g2 from 39,538 to 53,360 cells (+35%). On IHP, 10,184 of the added cells were repairs that timing-driven placement had kept. Runs, Closure of hsc_sg13g2, gives the growth of later runs.
 
 The first placement at ``TERMS = 2`` (First placement) gave 32,467 placed cells on hsc_asap7 (33,727 instances less 1,260 taps) and 47,759 on hsc_sg13g2, misses of -28% and +59% against the old estimates. The specification's planned sizes are now these counts.
