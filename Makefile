@@ -25,8 +25,9 @@ GRT_INPUTS = $(BUILD)/cts.odb flow/grt.tcl $(BACK_COMMON)
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/route.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
 RCX_INPUTS = $(BUILD)/route.odb flow/rcx.tcl $(BACK_COMMON)
 ECO_INPUTS = $(BUILD)/route_slow.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_close.tcl flow/clock_fanout.tcl flow/reroute.tcl flow/latency.tcl $(BACK_COMMON)
+LEAKAGE_INPUTS = $(BUILD)/eco.odb flow/leakage.tcl flow/eco_steps.tcl flow/latency.tcl $(BACK_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts grt route eco gds ir views place-all gds-all views-all signoff signoff-level early check-floorplan ci-flow ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco leakage gds ir views place-all gds-all views-all signoff signoff-level early check-floorplan ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
@@ -38,7 +39,8 @@ place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/final.odb
+eco: $(BUILD)/eco.odb
+leakage: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 # CONTENT STAMPS
@@ -76,6 +78,8 @@ $(BUILD)/rcx.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$@,$(RCX_INPUTS),openroad -version)
 $(BUILD)/eco.stamp: $(BUILD)/route_slow.spef FORCE
 	$(call stamp,$@,$(ECO_INPUTS),openroad -version)
+$(BUILD)/leakage.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(LEAKAGE_INPUTS),openroad -version)
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -108,7 +112,7 @@ $(BUILD)/route_slow.spef: $(BUILD)/rcx.stamp
 # Up to two closing rounds follow, each only where the round before left setup or hold negative. A round that
 # stops with a crash, which its own error handling cannot catch (signal 11 in the resizer on IHP), leaves the
 # outputs of the round before, kept aside while it runs.
-ECO_OUTPUTS = final.odb final.def final_slow.spef final_fast.spef
+ECO_OUTPUTS = eco.odb eco.def eco_slow.spef eco_fast.spef
 define round
 	@echo "$(LEVEL): eco_round_$(1)"
 	@for f in $(ECO_OUTPUTS); do cp $(BUILD)/$$f $(BUILD)/$$f.before_round; done
@@ -123,14 +127,19 @@ define round
 	fi; rm -f $(BUILD)/*.before_round
 endef
 
-$(BUILD)/final.odb: $(BUILD)/eco.stamp
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run,eco,openroad -no_init -exit flow/eco.tcl)
 	$(call round,1)
 	$(call round,2)
 	@grep -h "^eco round" $(BUILD)/logs/eco_round_*.log
 
-# The ECO writes the DEF beside the database. A rule without a recipe is not dated again after its
+# Cells move to a slower threshold voltage where every corner and mode leaves slack; the wires stay.
+$(BUILD)/final.odb: $(BUILD)/leakage.stamp
+	$(call run,leakage,openroad -no_init -exit flow/leakage.tcl)
+
+# Each stage writes the DEF beside the database. A rule without a recipe is not dated again after its
 # prerequisite is remade, so the rules that read the DEF also name the database.
+$(BUILD)/eco.def: $(BUILD)/eco.odb
 $(BUILD)/final.def: $(BUILD)/final.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk

@@ -1,13 +1,13 @@
 source [file dirname [info script]]/open.tcl
 source $flow_dir/$::env(LEVEL)_back.tcl
-read_db $build/final.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 source $rc_script
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/eco_steps.tcl
-read_extracted final
+read_extracted eco
 
 # CLOSING ROUND
 # Rerouting in an ECO round can lengthen nets that timing had counted short, so a round that leaves setup
@@ -30,7 +30,7 @@ write_report eco_round_$round.txt {
   report_worst_slack -min -digits 3
   report_tns -digits 3
 }
-# A round that stops on an error leaves final.odb as the last round that reached its save wrote it, and the
+# A round that stops on an error leaves eco.odb as the last round that reached its save wrote it, and the
 # error goes to the round's report and the log. (In a trial ECO of the fourth IHP run, a closing round stopped
 # in repair_timing with RSZ-0074, and make then deleted the first round's result.)
 if {[catch {
@@ -39,7 +39,7 @@ if {[catch {
   eco_finish
 } message]} {
   set file [open $::build/reports/eco_round_$round.txt a]
-  puts $file "FAILED: $message; final.odb is that of the last round that reached its save"
+  puts $file "FAILED: $message; eco.odb is that of the last round that reached its save"
   close $file
-  puts "eco round $round: FAILED: $message; final.odb is that of the last round that reached its save"
+  puts "eco round $round: FAILED: $message; eco.odb is that of the last round that reached its save"
 }

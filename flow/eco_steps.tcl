@@ -16,15 +16,11 @@ proc read_extracted {stage} {
   # ESTIMATE=placement on each level's ECO result: on IHP, extraction over estimate was 1.09 below 0.005 pF,
   # 1.16 to 0.02 pF, 1.24 to 0.05 pF and 1.28 above, the 1.12 corner scale included; on ASAP7 0.96 below 5 fF
   # and 0.98 to 20 fF, so its estimates stand). The fast corner, which judges hold, keeps its estimates.
-  set corner [sta::find_scene slow]
-  set scale $::eco_slow_wire_scale
-  set_wire_rc -corner slow -signal \
-    -resistance [expr {$scale * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $corner] * 1e-6}]]}] \
-    -capacitance [expr {$scale * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $corner] * 1e-6}]]}]
+  scale_slow_wires $::eco_slow_wire_scale
   est::set_parasitics_src placement
 }
 
-set eco_slow_wire_scale [dict get {asap7 1.0 sg13g2 1.25} $kit]
+set eco_slow_wire_scale $slow_wire_scale
 # Setup margin over the extracted slack, in each kit's time unit. The resizer counts the nets that it makes or
 # changes with placement estimates, which read long nets 1.25 to 1.4 times short of the slow corner's extraction
 # on IHP (runs, Closure of hsc_sg13g2); the margin covers that.
@@ -227,7 +223,7 @@ proc eco_repair {{repair {}}} {
     lappend held $inst
   }
   if {$repair eq ""} {
-    repair_design
+    repair_design {*}$::repair_design_options
     # No pin swaps: in the fifth IHP run's second closing round, the resizer's first move, a pin swap, stopped
     # the session with signal 11 (grt::GlobalRouter::addDirtyNet, called from odb::dbITerm::disconnect in
     # rsz::SwapPinsMove::swapPins).
@@ -237,6 +233,7 @@ proc eco_repair {{repair {}}} {
     # links, and its worst path (-0.101 ns) ran through six sg13g2_buf_1 in a row (0.63 ns). Every chain is
     # removed, and the repair runs again without buffering.
     set chained [rebuffer_chains]
+    set first_setup [sta::worst_slack -max]
     if {[llength $chained]} {
       set count [llength [$block getInsts]]
       remove_buffers {*}$chained
@@ -244,6 +241,14 @@ proc eco_repair {{repair {}}} {
       repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
         -skip_buffering
       puts "eco: [llength [rebuffer_chains]] chained rebuffer cells after the second repair"
+      # In run A the removal took the first repair's -0.579 ns to -1.101 ns, so a loss is repaired again with
+      # buffering.
+      set second_setup [sta::worst_slack -max]
+      if {$second_setup < $first_setup} {
+        puts "eco: setup [sta::format_time $second_setup 3] after the chains were removed, against\
+          [sta::format_time $first_setup 3] before; repair again with buffering"
+        repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
+      }
     }
   } else {
     uplevel #0 $repair
@@ -369,7 +374,7 @@ proc eco_antennas {} {
 }
 
 proc eco_finish {} {
-  global build fill_cells rcx_rules corner_scale flow_dir
+  global build fill_cells
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -377,24 +382,29 @@ proc eco_finish {} {
   write_report eco_antennas.txt { check_antennas -verbose }
 
   # Extraction drops the router's patches, so the database and the DEF are written first.
-  save final
-  write_def $build/final.def
+  save eco
+  write_def $build/eco.def
+  extract_and_report eco
+}
 
-  # EXTRACTED TIMING
+# EXTRACTED TIMING
+proc extract_and_report {stage} {
+  global build rcx_rules corner_scale flow_dir
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $rcx_rules
   dict for {corner scale} $corner_scale {
     adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $build/final_$corner.spef
-    read_spef -corner $corner $build/final_$corner.spef
+    write_spef $build/${stage}_$corner.spef
+    read_spef -corner $corner $build/${stage}_$corner.spef
   }
-  write_report final_timing.txt {
+  write_report ${stage}_timing.txt {
     report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
   }
   source $flow_dir/latency.tcl
-  write_report final_port_registers.txt { report_port_registers }
-  write_report final_summary.txt {
+  write_report ${stage}_port_registers.txt { report_port_registers }
+  write_report ${stage}_gated_groups.txt { report_gated_groups }
+  write_report ${stage}_summary.txt {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
