@@ -245,8 +245,8 @@ proc eco_repair {{repair {}}} {
       # buffering.
       set second_setup [sta::worst_slack -max]
       if {$second_setup < $first_setup} {
-        puts "eco: setup [sta::format_time $second_setup 3] after the chains were removed, against\
-          [sta::format_time $first_setup 3] before; repair again with buffering"
+        puts [format "eco: setup %.3f after the chains were removed, against %.3f before; repair again with\
+          buffering" [sta::time_sta_ui $second_setup] [sta::time_sta_ui $first_setup]]
         repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
       }
     }
