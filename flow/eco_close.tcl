@@ -7,6 +7,10 @@ source $rc_script
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/eco_steps.tcl
+# A closing round resizes only. Its setup repair stopped with signal 11 at its first rebuffering move in run A
+# and in trial B on IHP (grt::GlobalRouter::getPinGridPositions, called from
+# rsz::Resizer::makeBufferedNetGroute); the trace matches OpenROAD issue 8188.
+set eco_repair_options {-skip_buffering}
 read_extracted eco
 
 # CLOSING ROUND

@@ -21,6 +21,7 @@ proc read_extracted {stage} {
 }
 
 set eco_slow_wire_scale $slow_wire_scale
+set eco_repair_options {}
 # Setup margin over the extracted slack, in each kit's time unit. The resizer counts the nets that it makes or
 # changes with placement estimates, which read long nets 1.25 to 1.4 times short of the slow corner's extraction
 # on IHP (runs, Closure of hsc_sg13g2); the margin covers that.
@@ -227,7 +228,8 @@ proc eco_repair {{repair {}}} {
     # No pin swaps: in the fifth IHP run's second closing round, the resizer's first move, a pin swap, stopped
     # the session with signal 11 (grt::GlobalRouter::addDirtyNet, called from odb::dbITerm::disconnect in
     # rsz::SwapPinsMove::swapPins).
-    repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
+    repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
+      {*}$::eco_repair_options
     # The resizer's setup repair strings its rebuffer cells into chains of single-load buffers, which it counts
     # as a gain on its estimates and extraction then reads as plain delay: the sixth IHP run's ECO added 47 such
     # links, and its worst path (-0.101 ns) ran through six sg13g2_buf_1 in a row (0.63 ns). Every chain is
@@ -241,13 +243,14 @@ proc eco_repair {{repair {}}} {
       repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
         -skip_buffering
       puts "eco: [llength [rebuffer_chains]] chained rebuffer cells after the second repair"
-      # In run A the removal took the first repair's -0.579 ns to -1.101 ns, so a loss is repaired again with
-      # buffering.
+      # In run A the removal took the first repair's -0.579 ns to -1.101 ns, so a loss is repaired again, with
+      # buffering unless the round forbids it.
       set second_setup [sta::worst_slack -max]
       if {$second_setup < $first_setup} {
-        puts [format "eco: setup %.3f after the chains were removed, against %.3f before; repair again with\
-          buffering" [sta::time_sta_ui $second_setup] [sta::time_sta_ui $first_setup]]
-        repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
+        puts [format "eco: setup %.3f after the chains were removed, against %.3f before; repair\
+          again" [sta::time_sta_ui $second_setup] [sta::time_sta_ui $first_setup]]
+        repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
+          {*}$::eco_repair_options
       }
     }
   } else {

@@ -458,3 +458,76 @@ The release run's ECO repaired with 166 buffers and 236 cells sized up, removed 
 ``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``): setup +0.011 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.050 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), mode shift +16.34 ns, clock-pin slew 103.0 ps, port registers within 0.156 ns of the clock's mean, drop 0.11%, power 34.3 mW, 749,155 um2 of cells (59.09% of the core by sign-off's count). The project's own checks, run by the same make, pass 19 of 20 (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset and nothing is drawn on TopMetal2, but ``FAIL utilization 59.1% (749155 um2 of cells in 1267845 um2 of core), target 58%, accepted 53% to 58%``, so ``make signoff`` ended with ``Error 1``. This is the signed-off ``hsc_sg13g2``.
 
 The two runs from the same scripts met setup by 0.018 and 0.011 ns, from route stages 0.37 ns apart, so the margin is thin and a rerun of the flow can land on either side of it.
+
+Seventh run: area on the fixed outline
+--------------------------------------
+
+The release run at 3fcb080 met setup but filled 59.1% of the core. ``scripts/area_growth.py`` on that build accounts for every added cell (its table is the source of the figures below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Cells
+     - Area (um2)
+   * - timing-driven placement, repairs kept in both iterations
+     - +10,184
+     - +91,800
+   * - scan conversion (3,680 flip-flops to their scan twins)
+     - 0
+     - +53,416
+   * - clock tree
+     - +1,580
+     - +41,303
+   * - setup and hold repair, placement to ECO
+     - +471
+     - about +11,800
+   * - tie cells, shared by up to eight loads
+     - +719
+     - +5,218
+   * - port buffers
+     - +390
+     - +2,830
+   * - antenna diodes
+     - +479
+     - +2,607
+
+Timing-driven placement was the largest single item. In its second iteration, at an overflow of 0.19, it replaced 3,562 buffers by 10,181 (``GPL-0107: repair_design delta area 65456.586 um^2 (+9.97%)``), and all of them were kept. The repair after placement then had only 149 endpoints to mend. Synthesis also left 41,608 of ABC's buffers in the netlist (81,146 cells, 1.19 mm2), which the floorplan stage removed.
+
+Run A (77d04f3) took ABC's buffers out in synthesis (39,543 cells), left the timing-driven repairs virtual (``-keep_resize_below_overflow 0``), and gave each branch's leftover registers a leaf buffer of their own in the tree stage (29 buffers). The area fell at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release run at 3fcb080: area (um2), setup (ns)
+     - Run A: area (um2), setup (ns)
+   * - placement
+     - 693,426, -0.141
+     - 634,044, -0.225
+   * - tree
+     - 737,586, -0.013
+     - 673,716, -0.011
+   * - global route, before its repair
+     - -, -0.186
+     - -, -0.452
+   * - global route
+     - 746,234, +0.081
+     - 682,546, +0.017
+   * - ECO, slow corner scaled by 1.12, before repair
+     - -, -0.753
+     - -, -0.923
+   * - ECO
+     - 749,155, +0.011
+     - -, -0.671
+
+Run A lost 0.94 ns from global route to extraction, and its ECO could not recover it. Its first repair reached -0.579 ns, and the removal of 19 chained rebuffer cells then took the second repair to -1.101 ns. The first closing round reached -0.461 ns, and the second stopped with signal 11 (exit 139), so make kept the first round's outputs. The worst paths after the ECO ended in single-strength gates on long nets::
+
+    1    0.171    2.340    1.853    4.838 v _60111_/Y (sg13g2_nand3_1)
+    1    0.104    1.566    1.287    5.186 ^ _58935_/Y (sg13g2_o21ai_1)
+
+(fanout, capacitance in pF, slew, delay and arrival in ns). Without the kept placement repairs, the repairs before routing saw these nets only through placement estimates, which read long nets 1.16 to 1.28 times short of the slow corner's extraction.
+
+Trial B, on a copy of run A's flow, scaled the slow corner's placement estimates by 1.25 in the placement and tree repairs (the scale that the ECO already used) and kept the ECO's chain removal only where it gained. It reached global route at +0.121 ns with 685,939 um2, and the route stage at -0.034 ns, against -0.500 ns in run A. Its ECO read -0.443 ns before repair (run A -0.923 ns) and -0.170 ns after the first repair. The chain removal took that to -1.096 ns, and the new guard repaired again with buffering to -0.157 ns.
+
+The flow of release 1.0 (75b3e1b) keeps the scale and the guard, and every IHP ``repair_design`` holds slews to half of the cells' 2.51 ns limit, since the weak gates on long nets stood within that limit. With the slew limit, placement ended at 644,718 um2 and -0.272 ns on the scaled estimates, and the tree at 687,052 um2 and -0.018 ns, in a trial that was stopped there.
