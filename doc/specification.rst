@@ -270,6 +270,17 @@ At SS a stage on ASAP7 has about 800 ps of logic after clock-to-output, setup, 3
 
 The generator loop spans four clocks: the partial products and their reduction, the final additions of the two products of each component, rounding, and saturation with the reload select.
 
+Threshold voltages and leakage
+------------------------------
+
+On hsc_asap7, synthesis maps the logic to RVT and LVT cells and the flip-flops to RVT, the clock tree is built from LVT buffers (``BUFx12_ASAP7_75t_L``), and the timing repairs may also use SLVT. The requirements bound the mix after leakage recovery: SLVT at most 25% of the cells and RVT at least 35%. These bounds stand for the block's leakage budget, so the flow recovers leakage after the ECO whatever the mix. The leakage stage swaps a cell to a slower Vt of the same footprint (SLVT to LVT or RVT, LVT to RVT) wherever the slow and fast corners keep 20 ps of setup slack and the ECO's own hold slack, then times the ``func`` and ``shift`` constraints at both corners and undoes any swap that leaves a negative slack. It changes no placement and no wire.
+
+A swap keeps the layout only if the two cells share their footprint. The stage compares every pair of Vt variants of the library in the database built from the kit's LEF files (636 pairs of 212 cells): width, height, site, pin names, directions and uses, every pin rectangle on every layer, and the obstructions. Each variant draws its Vt implant as obstructions on its own layers (RVTN and RVTP, LVTN and LVTP, SLVTN and SLVTP), which are compared by shape. No pair differs, and the stage stops if one does. The extraction after recovery equals the ECO's apart from the cell names on the pins.
+
+@@LEAKAGE_RESULT@@
+
+IHP SG13G2 has one threshold voltage, so the stage swaps nothing there.
+
 Size
 ----
 

@@ -531,3 +531,5 @@ Run A lost 0.94 ns from global route to extraction, and its ECO could not recove
 Trial B, on a copy of run A's flow, scaled the slow corner's placement estimates by 1.25 in the placement and tree repairs (the scale that the ECO already used) and kept the ECO's chain removal only where it gained. It reached global route at +0.121 ns with 685,939 um2, and the route stage at -0.034 ns, against -0.500 ns in run A. Its ECO read -0.443 ns before repair (run A -0.923 ns) and -0.170 ns after the first repair. The chain removal took that to -1.096 ns, and the new guard repaired again with buffering to -0.157 ns.
 
 The flow of release 1.0 (75b3e1b) keeps the scale and the guard, and every IHP ``repair_design`` holds slews to half of the cells' 2.51 ns limit, since the weak gates on long nets stood within that limit. With the slew limit, placement ended at 644,718 um2 and -0.272 ns on the scaled estimates, and the tree at 687,052 um2 and -0.018 ns, in a trial that was stopped there.
+
+Trial B's closing rounds both stopped with signal 11 at their first rebuffering move, as run A's second round had, so its ECO result (-0.109 ns on 3 endpoints) stood. The trace is that of OpenROAD issue 8188 (``grt::GlobalRouter::getPinGridPositions`` called from ``rsz::Resizer::makeBufferedNetGroute``). Closing rounds now resize only (``repair_timing -skip_buffering``, commit 70e2e67). That round, run once on a copy of trial B's ECO result with the release flow, ran to the end: its ``repair_design`` held the slews to half the limit (213 cells resized, 69 buffers on 46 nets), its ``repair_timing`` resized 1 cell, 884 nets were rerouted from 4,111 markers to none, and extraction read setup +0.124 ns and hold +0.043 ns, at 688,559 um2 (54.3% of the core).

@@ -66,3 +66,57 @@ We built 77d04f3 to the global route twice, in ``/work/main`` (run A) and in a s
      - equal
 
 Equal means byte for byte (``cmp``).
+
+A difference inside the tool
+----------------------------
+
+Two builds of 75b3e1b (a release attempt that was stopped for the next fix, and a second build beside it) gave equal ``synth.v``, ``floorplan.odb``, ``scan.odb``, ``pdn.odb`` and ``place.odb`` on hsc_sg13g2, but different ``cts.odb``. The two tree-stage logs differ in one line, the wire length that ``optimize_mirroring`` reports after its pass::
+
+    [INFO DPL-0022] HPWL after           2297008.6 u
+    [INFO DPL-0022] HPWL after           2297008.5 u
+
+and the two databases, written out as DEF, differ in the orientation of two cells only::
+
+    - _62812_ sg13g2_nor2_1 + PLACED ( 1216320 642600 ) S ;     (first build)
+    - _62812_ sg13g2_nor2_1 + PLACED ( 1216320 642600 ) FS ;    (second build)
+    - _62814_ sg13g2_nor2_1 + PLACED ( 1215840 657720 ) FS ;    (first build)
+    - _62814_ sg13g2_nor2_1 + PLACED ( 1215840 657720 ) S ;     (second build)
+
+The two cells are neighbours, and the pass flipped one or the other, which gives the same wire length to within 0.1 um. Everything else in the two databases is equal, so the choice between the two lies inside OpenROAD's mirroring pass, not in our scripts. No setting of ``optimize_mirroring`` fixes its order. Leaving the pass out would avoid the difference, at the cost of the wire length that it saves (1.7% on hsc_asap7 and 1.1% on hsc_sg13g2 at the tree stage, ``DPL-0021`` against ``DPL-0022``), so the flow keeps it, and the spread that it causes is measured on the release commit below.
+
+The same pair flipped again in the two builds of 70e2e67 (the release run and a second build of hsc_sg13g2 beside it), this time at placement: ``place.def`` differs in the orientation of ``_62812_`` and ``_62814_`` only, and the logs in ``DPL-0022`` only (2135956.5 against 2135956.4 um). The stage's inputs were equal in both builds (``pdn.odb`` and the scripts).
+
+Two builds of release 1.0
+-------------------------
+
+Release 1.0 (70e2e67) was built by ``make signoff`` in a clean clone from an empty build folder. A second clone at the same commit built ``hsc_sg13g2`` to the GDS (``make gds``) beside it, in its own empty build folder. For ``hsc_asap7`` the second build is run A (77d04f3 with the ECO of 7c78026), whose ASAP7 stages ran the same commands: the later commits change only IHP settings, the IHP closing rounds and the leakage stage that follows the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - hsc_asap7 (release against run A)
+     - hsc_sg13g2 (release against second build)
+   * - ``synth.v`` to ``pdn.odb``
+     - equal
+     - equal
+   * - ``place.odb``, ``cts.odb``
+     - equal
+     - differ in the orientation of ``_62812_`` and ``_62814_``
+   * - ``grt.odb``, ``route.odb``, ``eco.odb``
+     - equal
+     - differ as binary files
+   * - ``eco.def``, ``final.def``
+     - equal (``eco.def``)
+     - equal
+   * - SPEF of each corner
+     - equal apart from the date line
+     - equal apart from the date line
+   * - ``final.gds``
+     - see below
+     - equal in content (KLayout ``LayoutDiff``); 134 bytes differ, all in the date fields of the library and structure headers
+   * - slack after the ECO
+     - +73.272 ps, +7.207 ps in both
+     - +0.078 ns, +0.039 ns in both
+
+On ``hsc_sg13g2`` the mirroring pass chose differently for the same two cells at placement and again at the tree stage, and a later legalization gave both cells the same orientation in both builds, so the layouts from the ECO on are equal. The spread that the tool's choice caused is therefore nil on this commit. The databases stay different as files, and ``eco.def`` and ``final.def``, the SPEF bodies and the GDS content are the comparison that counts.

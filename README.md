@@ -69,12 +69,14 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 |---|---|
 | `make ci` | the landing checks (the test command): model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement, `signoff run --early` on the placed databases, and the floorplan and scan check |
 | `make place LEVEL=hsc_asap7` | synthesis, floorplan, scan, grid and placement of one level into `build/LEVEL/` |
-| `make gds LEVEL=...` | the clock tree, routing, the ECO and its closing rounds, and the GDS |
-| `make views LEVEL=...` | the hand-off views in `build/LEVEL/views/`: LEF, netlists, SDC, GDS, and SPEF and a timing model for each corner, plus the Vt mix on ASAP7 |
+| `make gds LEVEL=...` | the clock tree, routing, the ECO and its closing rounds, the leakage recovery (ASAP7; IHP has one Vt), and the GDS |
+| `make views LEVEL=...` | the hand-off views in `build/LEVEL/views/`: GDS, abstract LEF, netlists with and without supplies, a standalone SDC for each mode, SPEF and a timing model for each corner, and the Vt mix on ASAP7 (doc/integration.rst lists them) |
 | `make signoff` | both levels to GDS and views, then the full `signoff run` and `scripts/signoff_checks.sh` on each (hours); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make early LEVEL=...` | early sign-off on the placed database |
 | `make check-floorplan LEVEL=...` | outline, utilization, pin sides, layers, scan flip-flops and chains |
-| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew |
+| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew, and the read-back of every view (`scripts/read_views.sh`) |
+| `scripts/planted_faults.sh LEVEL` | plants a defect for each own check and expects that check to fail on it |
+| `python3 scripts/area_growth.py build/LEVEL` | the cells and area that each stage adds, by reason |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 Stages rerun when the content of their inputs changes. Each level pins its thread count, because the router's result depends on it: 8 on hsc_asap7 and 4 on hsc_sg13g2.
