@@ -277,7 +277,7 @@ On hsc_asap7, synthesis maps the logic to RVT and LVT cells and the flip-flops t
 
 A swap keeps the layout only if the two cells share their footprint. The stage compares every pair of Vt variants of the library in the database built from the kit's LEF files (636 pairs of 212 cells): width, height, site, pin names, directions and uses, every pin rectangle on every layer, and the obstructions. Each variant draws its Vt implant as obstructions on its own layers (RVTN and RVTP, LVTN and LVTP, SLVTN and SLVTP), which are compared by shape. No pair differs, and the stage stops if one does. The extraction after recovery equals the ECO's apart from the cell names on the pins.
 
-@@LEAKAGE_RESULT@@
+In release 1.0 (70e2e67) the stage swapped 4,386 LVT cells to RVT on hsc_asap7. Leakage fell from 161.9 to 128.4 uW at the slow corner (SS, 100 C) and from 15.67 to 12.01 uW at the typical corner. The mix went from 65.4% RVT, 34.3% LVT and 0.3% SLVT of the cells to 78.0%, 21.7% and 0.3% (79.1%, 20.8% and 0.1% of the area). In the generator loops (their registers and the logic in their fan-in cones) RVT rose from 55.6% to 69.0%, and in the correction multiplier from 72.8% to 85.9%, with no SLVT in either. The stage's own timing refused the later batches on a false reading (runs, Routing hsc_asap7, section Release 1.0), so the recovery is smaller than a trial on an earlier layout reached (162.9 to 96.7 uW).
 
 IHP SG13G2 has one threshold voltage, so the stage swaps nothing there.
 
@@ -300,14 +300,16 @@ The RTL is frozen at commit 035ebc9, with ``TERMS = 2``. Later RTL changes need 
      - Utilization
      - Run
    * - hsc_asap7
-     - 4,819 um2
+     - 4,816 um2
      - 8,625 um2
-     - 55.9%
-     - release run at 3fcb080, signed off (runs, Routing hsc_asap7, section Sixth run)
+     - 55.8%
+     - release 1.0 at 70e2e67 (runs, Routing hsc_asap7, section Release 1.0)
    * - hsc_sg13g2
-     - 749,155 um2
+     - 694,986 um2
      - 1,267,845 um2
-     - 59.1%, over the 58% ceiling
-     - release run at 3fcb080, signed off, on the fixed outline (runs, Closure of hsc_sg13g2, section Sixth run); 732,036 um2 (57.7%) in the fifth run
+     - 54.8%
+     - release 1.0 at 70e2e67 (runs, Closure of hsc_sg13g2, section Seventh run)
 
-The fixed IHP outline was sized from the second routed run (718,392 um2 in the core of 1,223,223 um2 then used). On that outline the third run filled 60.7%. Tie cells shared by up to eight loads and clock branches of ``sg13g2_buf_8`` brought the fourth run to 57.6% without changing the outline (runs, Closure of hsc_sg13g2, section Fourth run: area and margin at global route), and the fifth to 57.7%. The sixth run spread the cells at a global placement density of 0.56, which met setup, and filled 59.1% with the outline unchanged; that miss stands on the pending list.
+The fixed IHP outline was sized from the second routed run (718,392 um2 in the core of 1,223,223 um2 then used). On that outline the third run filled 60.7%. Tie cells shared by up to eight loads and clock branches of ``sg13g2_buf_8`` brought the fourth run to 57.6% without changing the outline (runs, Closure of hsc_sg13g2, section Fourth run: area and margin at global route), and the fifth to 57.7%. The sixth run spread the cells at a global placement density of 0.56, which met setup, and filled 59.1%. Release 1.0 fills 54.8%: synthesis takes ABC's buffers out, and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers (91,800 um2) to the sixth run.
+
+The ASAP7 outline was drawn for a first estimate that the routed block undershoots. Its 4,816 um2 of cells would fill a core of 8,303 um2 at 58%, so the fixed core of 8,625 um2 is 322 um2 (3.9%) larger than the cells need, and the block takes that much more of the chip than a 58% outline would. The free rows carry fill and decap. The outline stays as fixed at RTL freeze.

@@ -533,3 +533,48 @@ Trial B, on a copy of run A's flow, scaled the slow corner's placement estimates
 The flow of release 1.0 (75b3e1b) keeps the scale and the guard, and every IHP ``repair_design`` holds slews to half of the cells' 2.51 ns limit, since the weak gates on long nets stood within that limit. With the slew limit, placement ended at 644,718 um2 and -0.272 ns on the scaled estimates, and the tree at 687,052 um2 and -0.018 ns, in a trial that was stopped there.
 
 Trial B's closing rounds both stopped with signal 11 at their first rebuffering move, as run A's second round had, so its ECO result (-0.109 ns on 3 endpoints) stood. The trace is that of OpenROAD issue 8188 (``grt::GlobalRouter::getPinGridPositions`` called from ``rsz::Resizer::makeBufferedNetGroute``). Closing rounds now resize only (``repair_timing -skip_buffering``, commit 70e2e67). That round, run once on a copy of trial B's ECO result with the release flow, ran to the end: its ``repair_design`` held the slews to half the limit (213 cells resized, 69 buffers on 46 nets), its ``repair_timing`` resized 1 cell, 884 nets were rerouted from 4,111 markers to none, and extraction read setup +0.124 ns and hold +0.043 ns, at 688,559 um2 (54.3% of the core).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 (70e2e67) was built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. On ``hsc_sg13g2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release run at 3fcb080: area (um2), setup (ns)
+     - Run A: area (um2), setup (ns)
+     - Release 1.0: area (um2), setup (ns)
+   * - synthesis, cells
+     - 81,146
+     - 39,543
+     - 39,543
+   * - placement
+     - 693,426, -0.141
+     - 634,044, -0.225
+     - 644,718, -0.272 (slow estimates scaled)
+   * - tree
+     - 737,586, -0.013
+     - 673,716, -0.011
+     - 687,052, -0.018
+   * - global route
+     - 746,234, +0.081
+     - 682,546, +0.017
+     - 692,647, +0.127
+   * - route
+     - -, -0.355
+     - -, -0.500
+     - -, +0.122
+   * - ECO, before repair (slow corner scaled by 1.12)
+     - -, -0.753
+     - -, -0.923
+     - -, -0.098
+   * - ECO
+     - 749,155, +0.011
+     - -, -0.671
+     - 694,986, +0.078
+
+The ECO's first repair reached +0.133 ns. Removing 27 chained rebuffer cells took it to -0.473 ns, and the guard repaired again to +0.133 ns (its log line prints both figures a billion times too large, since ``sta::worst_slack`` already returns the kit's unit; the comparison itself is in one unit). 207 cells changed and 1,008 nets were rerouted to no marker, in 2,403 s. No closing round was needed (``eco round 1: not needed, setup 0.078, hold 0.039``). The leakage stage swapped nothing, since the kit has one Vt, and the cells fill 694,986 um2, 54.8% of the core. ``scripts/area_growth.py`` on this build accounts for every cell (``excerpts/hsc_sg13g2_area_growth.txt``).
+
+Each gated group's registers now hang at one depth. After the ECO the generator loop gates spread 0.139 and 0.137 ns (``reports/final_gated_groups.txt``), where in the release run at 3fcb080 two registers of one loop gate were clocked 0.30 ns apart (1.949 against 1.647 ns) and 13 of 386 registers sat one level up.

@@ -89,7 +89,7 @@ The same pair flipped again in the two builds of 70e2e67 (the release run and a 
 Two builds of release 1.0
 -------------------------
 
-Release 1.0 (70e2e67) was built by ``make signoff`` in a clean clone from an empty build folder. A second clone at the same commit built ``hsc_sg13g2`` to the GDS (``make gds``) beside it, in its own empty build folder. For ``hsc_asap7`` the second build is run A (77d04f3 with the ECO of 7c78026), whose ASAP7 stages ran the same commands: the later commits change only IHP settings, the IHP closing rounds and the leakage stage that follows the ECO.
+Release 1.0 (70e2e67) was built by ``make signoff`` in a clean clone from an empty build folder. A second clone at the same commit built ``hsc_sg13g2`` to the GDS (``make gds``) beside it, in its own empty build folder. For ``hsc_asap7`` the second build to the ECO is run A (77d04f3 with the ECO of 7c78026), whose ASAP7 stages ran the same commands, since the later commits change only IHP settings and the IHP closing rounds. The leakage stage and the GDS of ``hsc_asap7`` were run a second time in the second clone at 70e2e67, on a copy of the release's ECO outputs.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,12 @@ Release 1.0 (70e2e67) was built by ``make signoff`` in a clean clone from an emp
    * - SPEF of each corner
      - equal apart from the date line
      - equal apart from the date line
+   * - ``final.odb`` (leakage stage)
+     - equal
+     - differ as binary files
    * - ``final.gds``
-     - see below
-     - equal in content (KLayout ``LayoutDiff``); 134 bytes differ, all in the date fields of the library and structure headers
+     - equal in content (KLayout ``LayoutDiff``); 592 bytes differ, all in the date fields of the library and structure headers
+     - equal in content; 134 bytes differ, all in the date fields
    * - slack after the ECO
      - +73.272 ps, +7.207 ps in both
      - +0.078 ns, +0.039 ns in both

@@ -239,3 +239,37 @@ Release run from an empty build folder
 A second clean clone at 3fcb080 ran ``make signoff SIGNOFF_ARGS=--record`` once, from an empty build folder, for both levels. ``hsc_asap7`` there: placement identical in slack to the runs before (+116.4 ps); the tree stage gave 266 clock inverters (269 in the assembled run) with the same slack (+18.7 ps, +5.6 ps); the route stage read +60.2 ps and +4.4 ps with no marker in 2,486 s. The ECO added 75 hold buffers (450 nets on changed cells), removed the wires of all 34,818 routed signal nets and routed again from 7,227 markers to none; extraction read +59.6 ps and +7.8 ps, and neither closing round ran (1,998 s).
 
 ``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``): setup +59.6 ps (``excerpts/hsc_asap7_final_worst_setup.txt``), hold +7.8 ps at FF (``excerpts/hsc_asap7_final_worst_hold.txt``), shift +4.27 ns, clock-pin slew 19.5 ps, port registers within 21.7 ps of the clock's mean, drop 0.32%, power 7.71 mW, 4,819 um2 of cells. The project's own checks, run by the same make, pass 19 of 19 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.9%, and the Vt mix is SLVT 0.3%, LVT 34.0% and RVT 65.8%. This is the signed-off ``hsc_asap7``.
+
+Release 1.0
+-----------
+
+Release 1.0 (70e2e67) was built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Synthesis now takes ABC's buffers out (31,195 cells against 33,012), and the tree stage gives leftover registers a leaf buffer of their own (one on this level). Every ``hsc_asap7`` output from ``synth.v`` to ``eco.odb`` equals run A's byte for byte (runs, Repeatable builds), and the tree stage gave the same clock tree in all three builds of this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, hold (ps)
+     - Area (um2)
+   * - placement
+     - +106.8, -
+     - 4,585
+   * - tree
+     - +86.9, +7.0
+     - 4,809
+   * - global route
+     - +42.2, +5.7
+     - 4,811
+   * - route, 2,595 s, no marker
+     - +76.0, +5.7
+     - 4,811
+   * - ECO: 63 hold buffers, every signal net routed again, no marker
+     - +73.3, +7.2
+     - 4,816
+   * - leakage recovery
+     - +20.3, +7.2
+     - 4,816
+
+The leakage stage (``flow/leakage.tcl``) swapped 4,386 LVT cells to RVT in 1,637 s, with every swap pair checked in the LEF (636 pairs of 212 cells). Slow-corner leakage fell from 161.9 to 128.4 uW and typical from 15.67 to 12.01 uW. The mix went from RVT 65.4%, LVT 34.3% and SLVT 0.3% of the cells to RVT 78.0%, LVT 21.7% and SLVT 0.3% (``excerpts/hsc_asap7_leakage.txt``). The ``func`` and ``shift`` constraints, timed in the same session on the ECO's parasitics, kept every slack positive, the least being +4.3 ps of hold at the fast corner in ``func``, so no swap was undone.
+
+The stage recovered less than the trial on the release run at 3fcb080 (8,851 swaps, 162.9 to 96.7 uW). Its incremental timing ended the pass at -249.7 ps of setup, where the new extraction read +20.3 ps. A batch is kept only while that reading holds the limit, so a false reading refuses every batch after it (4,386 of 11,297 candidates were swapped). That false reading is the one that the first draft of the stage had shown. Neither stale parasitics nor a missed update explained it in the trials on the copy, and its cause is still open. The stage judges its result on the new extraction and on the mode timing, not on the incremental figures, so the false reading costs leakage, not timing.

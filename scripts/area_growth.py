@@ -743,11 +743,27 @@ def leakage(build, areas, settings, previous, before):
     report = cell_type_report(build, "reports/final_summary.txt")
     stage = Stage("leakage", previous.end, placed(report), "reports/final_summary.txt")
     text, events = parse_log(build, "logs/leakage.log")
-    require_summary_in_log(text, report, "logs/leakage.log", "reports/final_summary.txt")
-    resizer_rows(stage, events, "leakage.log")
-    swaps = [int(number) for number in re.findall(r"RSZ-0051\] Resized \d+ instances: .*?(\d+) VT", text)]
-    if swaps and not any(event["kind"] == "setup" for event in events):
-        stage.add(f"threshold-voltage swaps: {sum(swaps):,} cells", 0, 0.0, "log", "leakage.log RSZ-0051")
+    # The stage extracts and writes its final reports in a session of its own, whose output stays out of
+    # its log, and its own report counts the swaps.
+    if not cell_type_reports(text, "logs/leakage.log"):
+        path = os.path.join(build, "reports/leakage.txt")
+        if not os.path.isfile(path):
+            fail("logs/leakage.log has no cell type report and reports/leakage.txt is missing")
+        own = open(path).read()
+        if "single threshold voltage" in own:
+            stage.add("threshold-voltage swaps: none, one Vt in the kit", 0, 0.0, "report", "leakage.txt")
+        else:
+            found = re.search(r"^Swaps: L to R (\d+), SL to R (\d+), SL to L (\d+);", own, re.M)
+            if not found:
+                fail("reports/leakage.txt has no Swaps line")
+            count = sum(int(number) for number in found.groups())
+            stage.add(f"threshold-voltage swaps: {count:,} cells, same footprint", 0, 0.0, "report", "leakage.txt")
+    else:
+        require_summary_in_log(text, report, "logs/leakage.log", "reports/final_summary.txt")
+        resizer_rows(stage, events, "leakage.log")
+        swaps = [int(number) for number in re.findall(r"RSZ-0051\] Resized \d+ instances: .*?(\d+) VT", text)]
+        if swaps and not any(event["kind"] == "setup" for event in events):
+            stage.add(f"threshold-voltage swaps: {sum(swaps):,} cells", 0, 0.0, "log", "leakage.log RSZ-0051")
     fill_row(stage, before, report, "final_summary.txt")
     return stage, report
 
