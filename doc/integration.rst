@@ -5,8 +5,8 @@ Braintree-HSC is delivered as two flat, logic-only hard blocks with the top modu
 
 Two runs give the figures, and each figure names its run:
 
-- **release run**: ``make signoff SIGNOFF_ARGS=--record`` at commit 3fcb080 from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures.
-- **read-back**: ``scripts/read_views.sh LEVEL`` on views that ``flow/views.tcl`` wrote from the release run's ``final.odb``. The release run's own views hold a single SDC, so the views were written again with the SDC of each mode. The models and SPEF differ from the release run's only in the order of the arcs and the date line. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release run.
+- **release 1.0**: release 1.0 (70e2e67), built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.0 sign-off), the flow reports of the same build give the leakage figures (release 1.0 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
+- **read-back of release 1.0**: ``scripts/read_views.sh LEVEL`` on the views that release 1.0 wrote into ``build/LEVEL/views``. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
 
 hsc_asap7
 ---------
@@ -14,7 +14,7 @@ hsc_asap7
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) around a core of 101.736 x 84.780 um. Signal pins are on M4 (west and east edges) and M5 (north and south edges). Positions are pin centres along the edge, x from the west edge for north and south pins and y from the south edge for west and east pins (read-back).
+The block is a rectangle of 106.056 x 89.100 um (read-back of release 1.0, LEF and GDS agree) around a core of 101.736 x 84.780 um. Signal pins are on M4 (west and east edges) and M5 (north and south edges). Positions are pin centres along the edge, x from the west edge for north and south pins and y from the south edge for west and east pins (read-back of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,11 @@ The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) a
      - Edge
      - Layer
      - Position (um)
+   * - ``s_axis_tdata``
+     - 32
+     - west
+     - M4
+     - 18.924 to 40.716
    * - ``clk``
      - 1
      - west
@@ -33,62 +38,57 @@ The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) a
      - 1
      - west
      - M4
-     - 48.300
-   * - ``s_axis_tdata``
-     - 32
-     - west
-     - M4
-     - 19.404 to 41.292
-   * - ``s_axis_tvalid``
-     - 1
-     - west
-     - M4
-     - 61.260
+     - 48.876
    * - ``s_axis_tready``
      - 1
      - west
      - M4
-     - 60.780
+     - 61.452
+   * - ``s_axis_tvalid``
+     - 1
+     - west
+     - M4
+     - 61.740
    * - ``m_axis_tdata``
      - 32
      - east
      - M4
-     - 41.100 to 64.716
+     - 40.908 to 64.236
    * - ``m_axis_tvalid``
      - 1
      - east
      - M4
-     - 62.700
+     - 64.716
    * - ``hop_start``
      - 24
      - north
      - M5
-     - 6.732 to 22.380
+     - 2.508 to 22.188
    * - ``hop_band``
      - 2
      - north
      - M5
-     - 18.060 to 19.404
+     - 18.636 to 19.788
    * - ``hop_ready``
      - 1
      - north
      - M5
-     - 22.956
+     - 23.340
    * - ``hop_valid``
      - 1
      - north
      - M5
-     - 23.148
+     - 23.628
    * - ``pt_in_data``
      - 128
      - north
      - M5
-     - 33.420 to 70.668
+     - 32.556 to 70.860
    * - ``pt_in_valid``
      - 1
      - north
      - M5
-     - 57.612
+     - 58.572
    * - ``ring_in_data``
      - 8
      - north
@@ -119,16 +119,6 @@ The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) a
      - north
      - M5
      - 81.420
-   * - ``pt_out_data``
-     - 128
-     - south
-     - M5
-     - 35.628 to 72.588
-   * - ``pt_out_valid``
-     - 1
-     - south
-     - M5
-     - 59.148
    * - ``scan_en``
      - 1
      - south
@@ -138,17 +128,27 @@ The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) a
      - 1
      - south
      - M5
-     - 3.468
+     - 3.756
    * - ``scan_in``
      - 8
      - south
      - M5
-     - 6.252 to 26.508
+     - 4.524 to 26.508
+   * - ``pt_out_data``
+     - 128
+     - south
+     - M5
+     - 35.148 to 72.300
+   * - ``pt_out_valid``
+     - 1
+     - south
+     - M5
+     - 60.108
    * - ``scan_out``
      - 8
      - south
      - M5
-     - 79.596 to 94.476
+     - 79.596 to 93.996
    * - ``VDD``, ``VSS``
      - 1, 1
      - over the block
@@ -158,7 +158,7 @@ The block is a rectangle of 106.056 x 89.100 um (read-back, LEF and GDS agree) a
 Pass-through
 ~~~~~~~~~~~~
 
-The chip's capture-to-DMA route crosses the block on the pass-through bus: ``pt_in_data`` (128 bits) and ``pt_in_valid`` enter on the north edge and leave as ``pt_out_data`` and ``pt_out_valid`` on the south edge, about 2 um further east. The bus has two register stages on ``clk`` and no logic on the data. A beat sampled at edge ``k`` leaves right after edge ``k + 1``. The stages have no reset and keep running through either reset. Stage 1 sits in a fenced band just inside the north edge and stage 2 inside the south edge, and the route between them runs north to south on M5 and M7 through the middle half of the block.
+The chip's capture-to-DMA route crosses the block on the pass-through bus: ``pt_in_data`` (128 bits) and ``pt_in_valid`` enter on the north edge and leave as ``pt_out_data`` and ``pt_out_valid`` on the south edge, 1.4 to 2.6 um further east (read-back of release 1.0). The bus has two register stages on ``clk`` and no logic on the data. A beat sampled at edge ``k`` leaves right after edge ``k + 1``. The stages have no reset and keep running through either reset. Stage 1 sits in a fenced band just inside the north edge and stage 2 inside the south edge, and the route between them runs north to south on M5 and M7 through the middle half of the block.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,13 +233,13 @@ The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each o
      - Spread of the port registers around it
      - Run
    * - ``clk``
-     - 0.271, 0.198, 0.157 ns
-     - 21.7 ps at most (limit 50 ps)
-     - release run, sign-off ``clocks``
+     - 0.255, 0.186, 0.148 ns
+     - 9.4 ps at most (limit 50 ps)
+     - release 1.0 sign-off, ``clocks``
    * - ``ring_clk``
-     - 0.113, 0.083, 0.066 ns
-     - 3.5 ps at most
-     - release run, sign-off ``clocks``
+     - 0.120, 0.087, 0.069 ns
+     - 1.9 ps at most
+     - release 1.0 sign-off, ``clocks``
 
 Resets
 ~~~~~~
@@ -272,7 +272,7 @@ At power-up the flip-flops start unknown, and no flip-flop has an asynchronous r
 4. Start transfers once ``s_axis_tready`` and ``hop_ready`` are high. A transfer in the first clock with ready high is accepted.
 5. Expect ``pt_out_valid`` to be defined two ``clk`` edges after ``pt_in_valid`` is, and ``pt_out_data`` only after the first beat has passed.
 
-The four-state simulation of the release run followed this order, releasing both resets at once after four ``ring_clk`` periods, and found every control output known at each ``clk`` sample after the release. The specification does not order the release of the two resets.
+The four-state simulation of release 1.0 followed this order, releasing both resets at once after four ``ring_clk`` periods, and found every control output known at each ``clk`` sample after the release. The specification does not order the release of the two resets.
 
 Scan
 ~~~~
@@ -321,11 +321,13 @@ Power
    * - Straps
      - M9 0.4 um wide at 5.13 um pitch per net (``VDD`` and ``VSS`` 2.565 um apart), M8 0.12 um wide at 10.26 um pitch
    * - Power on the workload
-     - 7.71 mW (release run)
+     - 7.65 mW (release 1.0 sign-off)
+   * - Leakage at the slow corner
+     - 128.4 uW after leakage recovery, 161.9 uW before (release 1.0 flow)
    * - Static drop, worst rail
-     - 0.32% (2.26 mV on ``VSS``, 2.19 mV on ``VDD``), release run, with every M9 pin shape ideally fed
+     - 0.33% (2.32 mV on ``VSS``, 1.78 mV on ``VDD``), release 1.0 sign-off, with every M9 pin shape ideally fed
 
-The static drop limit of 2% per rail is shared between the levels, since their drops add. The block uses 0.32%, which leaves 1.68% for the chip's own grid. The block was judged with every M9 strap fed. A feed every 51.3 um, which leaves most straps fed sideways through the 0.12 um M8 straps, drops 1.5% to 6% by a mesh estimate (design review, GR-1), so the chip must feed every M9 strap or widen its own distribution above M9.
+The static drop limit of 2% per rail is shared between the levels, since their drops add. The block uses 0.33%, which leaves 1.67% for the chip's own grid. The block was judged with every M9 strap fed. A feed every 51.3 um, which leaves most straps fed sideways through the 0.12 um M8 straps, drops 1.5% to 6% by a mesh estimate (design review, GR-1), so the chip must feed every M9 strap or widen its own distribution above M9.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -345,27 +347,27 @@ Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_a
      - Read-back
    * - Layout
      - ``braintree_hsc.gds``
-     - one top cell ``braintree_hsc`` over 144 cells, outline 106.056 x 89.100 um, database unit 0.25 nm
+     - one top cell ``braintree_hsc`` over 146 cells, outline 106.056 x 89.100 um, database unit 0.25 nm
    * - Abstract
      - ``braintree_hsc.lef``
      - class BLOCK, 393 signal pins (324 on M5, 69 on M4), one for each netlist port, every one on the outline, ``VDD`` and ``VSS`` 20 shapes each on M9
    * - Netlist, and with supplies
      - ``braintree_hsc.v``, ``braintree_hsc_power.v``
-     - 77,607 instances in both, each with ``VDD`` and ``VSS`` in the second
+     - 77,012 instances in both, each with ``VDD`` and ``VSS`` in the second
    * - SDC of each mode
      - ``braintree_hsc_func.sdc``, ``braintree_hsc_shift.sdc``
-     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +59.58 ps in ``func`` (release run sign-off +59.6 ps) and +4,258 ps in ``shift``
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +20.271 ps in ``func`` (release 1.0 sign-off +20.3 ps) and +4,267.6 ps in ``shift`` (release 1.0 sign-off +4,262.8 ps)
    * - Timing model of each corner
      - ``braintree_hsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
    * - Parasitics of each corner
      - ``braintree_hsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - 35,270 nets each, read in the block's timing
+     - 34,743 nets each, read in the block's timing
    * - Vt mix
      - ``braintree_hsc_vt_mix.txt``
-     - 65.8% RVT, 34.0% LVT, 0.3% SLVT of 35,327 cells
+     - 78.0% RVT, 21.7% LVT, 0.3% SLVT of 34,809 cells, counted after the leakage recovery
 
-The SDC values are in ps and fF, which each file states with ``set_units``. Fill, decap and tap cells are in both netlists, and the 22 such masters have no Liberty, so OpenSTA reads them as black boxes.
+The SDC values are in ps and fF, which each file states with ``set_units``. Fill, decap and tap cells are in both netlists, and the 21 such masters have no Liberty, so OpenSTA reads them as black boxes.
 
 Each model was compared with the block timed in OpenROAD from ``final.odb`` with the corner's SPEF and the ``func`` SDC, under the conditions that the model was written in (ideal input edges, 4 fF on the outputs). The input figure is the setup of a port against its registers (data delay from the port, less the clock latency, plus setup), and the output figure is the clock-to-output delay, each at the worst register of the port. The tolerance is 2.5% of the sample clock period, 25 ps, because the models read up to about 2% of the period short of the block at every port, always on the optimistic side.
 
@@ -378,22 +380,22 @@ Each model was compared with the block timed in OpenROAD from ``final.odb`` with
      - Shortest clock to output under the model
      - Run
    * - slow
-     - -19.3 ps (``scan_in[5]``)
-     - -13.6 ps (``scan_out[3]``)
-     - 67.3 ps
-     - read-back
+     - -18.4 ps (``s_axis_tvalid``)
+     - -13.2 ps (``pt_out_data[28]``)
+     - 74.0 ps
+     - read-back of release 1.0
    * - typical
-     - -14.0 ps (``s_axis_tvalid``)
-     - -9.8 ps (``scan_out[3]``)
-     - 43.9 ps
-     - read-back
+     - -13.6 ps (``s_axis_tvalid``)
+     - -9.1 ps (``pt_out_data[28]``)
+     - 43.3 ps
+     - read-back of release 1.0
    * - fast
-     - -10.9 ps (``scan_in[5]``)
-     - -7.9 ps (``scan_out[3]``)
-     - 34.2 ps
-     - read-back
+     - -10.4 ps (``s_axis_tvalid``)
+     - -6.9 ps (``scan_out[3]``)
+     - 32.3 ps
+     - read-back of release 1.0
 
-With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences grow to -18.0 ps on inputs and -25.0 ps on outputs at the slow corner (read-back).
+With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are -17.1 ps on inputs and -23.8 ps on outputs (read-back of release 1.0).
 
 hsc_sg13g2
 ----------
@@ -401,7 +403,7 @@ hsc_sg13g2
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back).
+The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. The cells take 694,986 um2, 54.8% of the core (release 1.0 sign-off), within the 58% that the specification allows. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back).
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +612,13 @@ The budgets have the same shares and the same reference as on hsc_asap7. They as
      - Spread of the port registers around it
      - Run
    * - ``clk``
-     - 1.866, 1.169, 0.776 ns
-     - 0.156 ns at most (limit 0.3 ns)
-     - release run, sign-off ``clocks``
+     - 1.997, 1.250, 0.832 ns
+     - 0.120 ns at most (limit 0.3 ns)
+     - release 1.0 sign-off, ``clocks``
    * - ``ring_clk``
-     - 0.888, 0.553, 0.365 ns
-     - 0.021 ns at most
-     - release run, sign-off ``clocks``
+     - 0.880, 0.547, 0.359 ns
+     - 0.034 ns at most
+     - release 1.0 sign-off, ``clocks``
 
 Resets
 ~~~~~~
@@ -643,11 +645,11 @@ Power
    * - Straps
      - TopMetal1 and Metal5, 2.2 um wide at 37.8 um pitch
    * - Power on the workload
-     - 34.3 mW (release run)
+     - 34.6 mW (release 1.0 sign-off)
    * - Static drop, worst rail
-     - 0.11% (1.33 mV on ``VSS``, 1.02 mV on ``VDD``), release run, with every TopMetal1 pin shape ideally fed
+     - 0.067% (0.805 mV on ``VSS``, 0.748 mV on ``VDD``), release 1.0 sign-off, with every TopMetal1 pin shape ideally fed
 
-The block uses 0.11% of the 3% limit per rail, which leaves 2.89% for the chip's grid.
+The block uses 0.067% of the 3% limit per rail, which leaves 2.93% for the chip's grid.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -724,11 +726,11 @@ With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the s
 Limits and open items
 ---------------------
 
-- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 34.2 ps (hsc_asap7) and 0.155 ns (hsc_sg13g2) under the model (read-back). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
-- **IHP utilization** is 59.1% of the fixed core against the specification's 58% ceiling (release run). It stands on the pending list of sign-off.
-- **IHP setup margin** is +0.011 ns at the slow corner (release run). Placement does not repeat exactly, and an earlier run of the same scripts met setup by 0.018 ns, so each release run brings its own figure.
-- **Closing rounds of the IHP ECO stop with signal 11** in the resizer, and the cause was not found. The release run needed no round.
-- **The ASAP7 clock tree does not repeat exactly** (266 to 271 clock inverters in the last four runs), so latency and port-register spread can change slightly with each release run.
-- **Leakage recovery** is not in the ASAP7 flow of the release run.
+- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 32.3 ps (hsc_asap7) and @@IHPFAST@@ (hsc_sg13g2) under the model (read-back of release 1.0). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **IHP setup margin** is +0.078 ns at the slow corner (release 1.0 sign-off, and the same after the ECO in the release 1.0 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
+- **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no closing round on either level.
+- **The ASAP7 leakage recovery stops early.** Its incremental timing read -249.7 ps of setup at the end of its pass, where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage (release 1.0 flow), against 41% in a trial on an earlier layout. The stage judges its result on the new extraction and on the timing of both modes, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
+- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. On release 1.0 a later legalization evens them out, so two builds give the same layout from the ECO on, but a different netlist may keep the difference (runs, Repeatable builds). The ASAP7 build repeats, so its clock latency and port-register spread hold for every build of release 1.0.
 - **Only ``func`` and ``shift`` are signed off.** Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own.
+- **The ASAP7 abstract** obstructs M1 to M9 over the whole block, so it offers the chip none of the M8 and M9 tracks that the block's straps leave free.
 - **The M9 feed of hsc_asap7** relies on the chip feeding every strap (design review, GR-1).

@@ -316,3 +316,69 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 749,155
      - Closure of hsc_sg13g2 at its fixed outline
+   * - run A: ABC's buffers out in synthesis, timing-driven placement repairs unkept, leaf depth
+     - hsc_sg13g2
+     - 77d04f3
+     - ECO and one closing round; the second round stopped with signal 11
+     - -0.461 ns
+     - -
+     - +0.041 ns
+     - none
+     - 0 router markers
+     - 682,546 at global route
+     - Closure of hsc_sg13g2 at its fixed outline, section Seventh run
+   * - run A
+     - hsc_asap7
+     - 77d04f3
+     - ECO
+     - +73.3 ps
+     - 0
+     - +7.2 ps
+     - none
+     - 0 router markers
+     - 4,816
+     - Repeatable builds
+   * - trial B: slow-corner estimates scaled by 1.25 before routing
+     - hsc_sg13g2
+     - 77d04f3 and the scale
+     - ECO; both closing rounds stopped with signal 11
+     - -0.109 ns
+     - -
+     - +0.038 ns
+     - none
+     - 0 router markers
+     - 685,939 at global route
+     - Closure of hsc_sg13g2 at its fixed outline, section Seventh run
+   * - resize-only closing round on trial B's ECO result
+     - hsc_sg13g2
+     - 70e2e67
+     - one closing round
+     - +0.124 ns
+     - 0
+     - +0.043 ns
+     - none
+     - 0 router markers
+     - 688,559
+     - Closure of hsc_sg13g2 at its fixed outline, section Seventh run
+   * - release 1.0: one ``make signoff`` from an empty build folder
+     - hsc_asap7
+     - 70e2e67
+     - sign-off, SIGNOFF PASS; leakage recovery; own checks 39 of 39
+     - +20.3 ps
+     - 0
+     - +4.4 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,816
+     - Routing hsc_asap7, section Release 1.0
+   * - release 1.0: one ``make signoff`` from an empty build folder
+     - hsc_sg13g2
+     - 70e2e67
+     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS
+     - none
+     - 0 router markers; DRC clean
+     - 694,986
+     - Closure of hsc_sg13g2 at its fixed outline, section Release 1.0

@@ -578,3 +578,5 @@ Release 1.0 (70e2e67) was built by one ``make signoff SIGNOFF_ARGS=--record`` in
 The ECO's first repair reached +0.133 ns. Removing 27 chained rebuffer cells took it to -0.473 ns, and the guard repaired again to +0.133 ns (its log line prints both figures a billion times too large, since ``sta::worst_slack`` already returns the kit's unit; the comparison itself is in one unit). 207 cells changed and 1,008 nets were rerouted to no marker, in 2,403 s. No closing round was needed (``eco round 1: not needed, setup 0.078, hold 0.039``). The leakage stage swapped nothing, since the kit has one Vt, and the cells fill 694,986 um2, 54.8% of the core. ``scripts/area_growth.py`` on this build accounts for every cell (``excerpts/hsc_sg13g2_area_growth.txt``).
 
 Each gated group's registers now hang at one depth. After the ECO the generator loop gates spread 0.139 and 0.137 ns (``reports/final_gated_groups.txt``), where in the release run at 3fcb080 two registers of one loop gate were clocked 0.30 ns apart (1.949 against 1.647 ns) and 13 of 386 registers sat one level up.
+
+``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``): setup +0.078 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.046 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), mode shift +16.37 ns, clock-pin slew 72.7 ps, port registers within 0.120 ns of the clock's mean, drop 0.07%, power 34.6 mW, 694,986 um2 of cells (54.8% of the core by sign-off's count), and the die area goal met at 1,316,997 um2. The own checks were still running at this commit. This is the signed-off ``hsc_sg13g2`` of release 1.0. The IHP utilization row has left the pending list, which is empty.

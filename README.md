@@ -4,62 +4,61 @@ Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each s
 
 ![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_asap7` block of the release run (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the same run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
+The picture is the routed `hsc_asap7` block of release 1.0 (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the same run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
 
 ## Status
 
-- **Both levels pass sign-off from one make run.** The release run was `make signoff SIGNOFF_ARGS=--record`, run once in a clean clone at commit 3fcb080 from an empty build folder. It built both levels from synthesis to GDS and views, then ran `signoff run` on each.
+- **Release 1.0 is commit 70e2e67.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. (pending at this commit)
   - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable.
   - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable.
-  - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, and worst paths in `runs/excerpts/*_final_worst_*.txt`.
-- **The project's own checks**, run by the same make, pass 19 of 19 on `hsc_asap7` and 19 of 20 on `hsc_sg13g2`.
-  - The miss is IHP utilization: the cells fill 59.1% of the fixed core, over the specification's 58% ceiling.
-  - It stands in `signoff/pending`, and `make signoff` therefore ends with an error.
-- **IHP setup is met**, after four attempts that missed.
-  - The sixth run spreads the cells at a global placement density of 0.56, down from 0.64. Detailed routing then loses about 0.14 ns against global route instead of 0.85 ns.
-  - The ECO removes the chains of single-load buffers that its own setup repair strings.
-  - The margin is thin. An earlier run of the same scripts, assembled from stages run at successive commits, met setup by 0.018 ns; the release run met it by 0.011 ns. IHP placement does not repeat exactly (runs, Closure of hsc_sg13g2, sections Sixth run and Release run from an empty build folder).
-- **ASAP7's ECO** now routes the whole block again after its hold repair. The incremental route had left 324 markers on the fifth layout; the full reroute finished with no marker in all three runs of this session (runs, Routing hsc_asap7, section Sixth run).
+  - The own checks pass 39 of 39 on `hsc_asap7` and (pending at this commit) on `hsc_sg13g2`, the read-back of every view included.
+  - `signoff run --release` on the same build: (pending at this commit).
+  - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, worst paths in `runs/excerpts/*_final_worst_*.txt`, and the own checks in `runs/excerpts/*_own_checks.txt`.
+- **IHP area is met on the fixed outline**: the cells fill 54.8% of the core, against 59.1% in the release run at 3fcb080. Synthesis takes ABC's buffers out (39,543 cells instead of 81,146), and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers. `scripts/area_growth.py` accounts for every cell that each stage adds (runs, Closure of hsc_sg13g2, section Seventh run).
+- **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
+- **Builds repeat.** The band registers were sorted by their handles' memory addresses, which made placement differ between builds. Sorted by name, two builds of release 1.0 give the same layout on both levels: equal DEF and SPEF after the ECO and equal GDS content, the GDS differing only in its date fields. OpenROAD's mirroring pass still flips two IHP cells either way at placement, which a later legalization evens out (runs, Repeatable builds).
+- **ASAP7 leakage recovery** is a stage after the ECO. It swapped 4,386 LVT cells to RVT, and slow-corner leakage fell from 161.9 to 128.4 uW. Its own incremental timing turned falsely negative late in the pass and refused the later swaps, whose cause is open.
+- **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit cfc6459 (and at 3a013fe before the last records).
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 7230a2c, which has the flow of release 1.0.
 
-Figures come from the release run at 3fcb080 unless a row says otherwise. The README's own commit is the one that follows that run.
+Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README's own commit follows that run and changes only records, documents, the pending list and report scripts.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in the release run |
-| Bench runs passing | all | 9 of 9 | 9 of 9 | same |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.0 |
+| Release bars (`--release`) | SIGNOFF PASS | (pending at this commit) | (pending at this commit) | `signoff run --release` on the same build |
+| Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | same; also in CI |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | 100%, 100% | same; also in CI |
-| Setup slack, func, slow corner | at least 0 | +59.6 ps | +0.011 ns | same |
-| Hold slack, worst corner | at least 0 | +7.8 ps (FF) | +0.050 ns (fast) | same |
-| Setup and hold, mode shift | at least 0 | +4.27 ns, +7.8 ps | +16.34 ns, +0.050 ns | same |
-| Clock-pin slew at typical | 60 ps / 150 ps | 19.5 ps | 103.0 ps | same |
-| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 21.7 ps | 0.156 ns | same |
+| Setup slack, func, slow corner | at least 0 | +20.3 ps | +0.078 ns | same |
+| Hold slack, worst corner | at least 0 | +4.4 ps (FF) | +0.046 ns (fast) | same |
+| Setup and hold, mode shift | at least 0 | +4.26 ns, +4.4 ps | +16.37 ns, +0.046 ns | same |
+| Clock-pin slew at typical | 60 ps / 150 ps | 19.2 ps | 72.7 ps | same |
+| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 9.4 ps | 0.120 ns | same |
 | Fanout at most the cells' limit | 8 on IHP | passed | passed | same |
-| Utilization after routing | 53% to 58% | 55.9% | **59.1% (miss)** | own layout check in the release run |
-| Scan flip-flops, chains | all, 8 | all, 8 chains shift | all, 8 chains shift | own scan shift simulation |
-| SLVT share, RVT share (ASAP7) | at most 25%, at least 35% | 0.3%, 65.8% | one Vt | own layout check |
-| Static IR drop | 2% / 3% | 0.32% | 0.11% | full sign-off |
-| Power on the workload | reported | 7.71 mW | 34.3 mW | same |
+| Utilization after routing | 53% to 58% | 55.4% | (pending at this commit) | own layout check |
+| Die area (goal) | 9,450 / 1,317,000 um2 | 9,449.6 um2 | 1,316,996.8 um2 | full sign-off |
+| Scan flip-flops, chains | all, 8 | all 3,680 in 8 chains, which shift | (pending at this commit) | own scan shift simulation |
+| SLVT share, RVT share (ASAP7), after leakage recovery | at most 25%, at least 35% | 0.3%, 78.0% | one Vt | leakage stage; own layout check |
+| Leakage at the slow corner (ASAP7 SS 100 C, IHP 125 C) and typical | reported | 128.4 uW and 12.0 uW (161.9 and 15.7 before recovery) | 45.5 uW and 10.1 uW (one Vt, nothing to recover) | leakage stage report |
+| Static IR drop | 2% / 3% | 0.33% | 0.07% | full sign-off |
+| Power on the workload | reported | 7.65 mW | 34.6 mW | same |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
-| TopMetal2 drawn (IHP) | none | - | none | own check |
-| Router markers | 0 | 0 | 0 | ECO stages |
-| Cells other than fill | planned 33,000 / 48,000 | 35,327 placed cells | 53,360 placed cells | full sign-off |
+| TopMetal2 drawn (IHP) | none | - | (pending at this commit) | own check |
+| Router markers | 0 | 0 | 0 | route stage and ECO |
+| Synthesized cells, placed cells | bound 90,000 / 60,000 | 31,195, 34,809 | 39,543, 47,453 | full sign-off |
 
 ## Open items
 
-- **IHP utilization, 59.1% against the 58% ceiling** (`signoff/pending`). The spread placement that meets setup costs 1,435 more repair buffers in timing-driven placement (16,600 um2), and the tree and the ECO add the rest. At density 0.64 the same flow filled 57.7% but missed setup by 0.098 ns (fifth run). Not tried, each needing a new route:
-  - dropping the timing-driven placement's kept repair buffers;
-  - a smaller setup margin at global route (0.3 ns), now that detailed routing loses only 0.14 ns against it;
-  - area recovery at global route.
-- **Closing rounds on IHP stop with signal 11.** The crash is in `grt::GlobalRouter::getPinGridPositions`, called from `rsz::Resizer::makeBufferedNetGroute`, at the round's first move. `scripts/probes/round_crash.tcl` repeats it on the first ECO's database in a bare session: with guides removed, with the parasitics source set again, and with buffer removal skipped. The same session on the route stage's database runs to the end. The cause was not found. make keeps the outputs of the round before, and the sixth run needed no round.
-- **IHP repeatability.** Placement legalization orients some cells differently from run to run, and the difference grows through global routing. The sixth run's route stage read -0.383 ns and the release run's -0.753 ns (slow corner scaled); both ECOs then met setup, by 0.018 and 0.011 ns.
-- **The ASAP7 tree stage does not repeat exactly:** 271 clock inverters in the fifth run, and 269, 269 and 266 in this session's three runs.
-- **Leakage recovery on ASAP7** is not in the flow. The Vt mix meets its bounds as synthesized (no SLVT to recover). A trial that swapped LVT cells to RVT by slack cut slow-corner leakage from 163 to 92 uW at +20 ps of setup, but its own timing read false misses late in the pass, so it was not added.
-- **Repeated report snippets.** The flow stages repeat a few report snippets (`duplicates`), which have not been moved into a shared procedure.
+- **The leakage stage's incremental timing** read -249.7 ps of setup at the end of its pass where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage, against 41% in a trial on an earlier layout. Its final judgment rests on the new extraction and on both modes' timing, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
+- **IHP closing rounds now resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
+- **The ECO's chain removal** cost setup in every run of this session (to -0.473 ns from +0.133 ns in release 1.0), and the guard repaired it back each time. Its log line prints the two slacks a billion times too large.
+- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. A later legalization evens them out on release 1.0, but a different netlist may not be so lucky (runs, Repeatable builds).
+- **The ASAP7 abstract** obstructs M1 to M9 over the whole block (`write_abstract_lef -bloat_occupied_layers`), so it offers the chip none of the M8 and M9 tracks that the block's straps leave free (doc/integration.rst).
+- **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, and two table builders in `scripts/area_growth.py`; neither has been merged into one procedure.
 
 ## Using it
 
