@@ -5,8 +5,10 @@ Braintree-HSC is delivered as two flat, logic-only hard blocks with the top modu
 
 Two runs give the figures, and each figure names its run:
 
-- **release 1.0**: release 1.0 (70e2e67), built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.0 sign-off), the flow reports of the same build give the leakage figures (release 1.0 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
-- **read-back of release 1.0**: ``scripts/read_views.sh LEVEL`` on the views that release 1.0 wrote into ``build/LEVEL/views``. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
+- **release 1.0 (70e2e67)**: one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.0 sign-off), the flow reports of the same build give the leakage figures (release 1.0 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
+- **read-back of release 1.0**: ``scripts/read_views.sh LEVEL`` on the views that release 1.0 wrote into ``build/LEVEL/views``, a standalone SDC for each mode among them. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
+
+The project's own checks passed on hsc_asap7. On hsc_sg13g2 they failed two items, both on the input setup of the slow timing model (Views of hsc_sg13g2, below), so ``make signoff`` ended with an error although both levels passed sign-off.
 
 hsc_asap7
 ---------
@@ -299,7 +301,7 @@ Every flip-flop is scanned, 3,680 in eight chains. No chain crosses a clock, so 
      - 300
      -
 
-The chain lengths come from the scan shift simulation of the release run, which shifted 728 bits through each chain. The protocol is:
+The chain lengths come from the scan shift simulation of release 1.0, which shifted 728 bits through each chain. The protocol is:
 
 - ``test_mode`` is 1 for the whole test session. It bypasses the reset synchronizers, so the reset pins act at the next clock edge.
 - ``scan_en`` is 1 while shifting. It opens every clock gate, and the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``.
@@ -403,7 +405,7 @@ hsc_sg13g2
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. The cells take 694,986 um2, 54.8% of the core (release 1.0 sign-off), within the 58% that the specification allows. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back).
+The block is a rectangle of 1,253.280 x 1,050.840 um (read-back of release 1.0, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. The cells take 694,986 um2, 54.8% of the core (release 1.0 sign-off), within the 58% that the specification allows. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +419,7 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agr
      - 32
      - west
      - Metal3
-     - 149.100 to 810.180
+     - 149.940 to 559.860
    * - ``clk``
      - 1
      - west
@@ -427,57 +429,57 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agr
      - 1
      - west
      - Metal3
-     - 833.700
+     - 840.420
    * - ``s_axis_tready``
      - 1
      - west
      - Metal3
-     - 851.340
+     - 857.220
    * - ``s_axis_tvalid``
      - 1
      - west
      - Metal3
-     - 856.380
+     - 858.900
    * - ``m_axis_tdata``
      - 32
      - east
      - Metal3
-     - 510.300 to 679.980
+     - 463.260 to 674.100
    * - ``m_axis_tvalid``
      - 1
      - east
      - Metal3
-     - 607.740
+     - 617.820
    * - ``hop_band``
      - 2
      - north
      - Metal2
-     - 28.320 to 30.240
+     - 29.280 to 35.040
    * - ``hop_start``
      - 24
      - north
      - Metal2
-     - 36.000 to 312.480
-   * - ``hop_ready``
-     - 1
-     - north
-     - Metal2
-     - 306.720
+     - 33.120 to 312.480
    * - ``hop_valid``
      - 1
      - north
      - Metal2
-     - 308.640
+     - 305.760
+   * - ``hop_ready``
+     - 1
+     - north
+     - Metal2
+     - 307.680
    * - ``pt_in_data``
      - 128
      - north
      - Metal2
-     - 354.720 to 876.960
+     - 348.960 to 868.320
    * - ``pt_in_valid``
      - 1
      - north
      - Metal2
-     - 576.480
+     - 573.600
    * - ``ring_in_data``
      - 8
      - north
@@ -517,7 +519,7 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agr
      - 8
      - south
      - Metal2
-     - 55.200 to 312.480
+     - 33.120 to 312.480
    * - ``test_mode``
      - 1
      - south
@@ -527,12 +529,12 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agr
      - 128
      - south
      - Metal2
-     - 313.440 to 896.160
+     - 313.440 to 894.240
    * - ``pt_out_valid``
      - 1
      - south
      - Metal2
-     - 585.120
+     - 512.160
    * - ``scan_out``
      - 8
      - south
@@ -547,7 +549,7 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back, LEF and GDS agr
 Pass-through
 ~~~~~~~~~~~~
 
-The pass-through bus behaves as on hsc_asap7. It enters on the north edge (354.720 to 876.960 um) and leaves on the south edge (313.440 to 896.160 um), so the bits are spread wider on the south edge than on the north. The route between the two stages runs north to south on Metal4.
+The pass-through bus behaves as on hsc_asap7. It enters on the north edge (348.960 to 868.320 um) and leaves on the south edge (313.440 to 894.240 um, read-back of release 1.0), so the bits are spread wider on the south edge than on the north. The route between the two stages runs north to south on Metal4.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,12 +625,12 @@ The budgets have the same shares and the same reference as on hsc_asap7. They as
 Resets
 ~~~~~~
 
-Resets, the power-up order and the reset of one domain alone are as on hsc_asap7. The minimum low time of each reset is four ``ring_clk`` periods, 160 ns, which is 26 ``clk`` periods. The four-state simulation of the release run found every control output known after the release, as on hsc_asap7.
+Resets, the power-up order and the reset of one domain alone are as on hsc_asap7. The minimum low time of each reset is four ``ring_clk`` periods, 160 ns, which is 26 ``clk`` periods. The four-state simulation of release 1.0 found every control output known after the release, as on hsc_asap7.
 
 Scan
 ~~~~
 
-The chains and the protocol are as on hsc_asap7, with the shift period of 40 ns on both clocks. Chain 0 has 482 flip-flops, chains 1 to 6 have 483 each and chain 7 on ``ring_clk`` has 300. No chain inverts (scan shift simulation, release run).
+The chains and the protocol are as on hsc_asap7, with the shift period of 40 ns on both clocks. Chain 0 has 482 flip-flops, chains 1 to 6 have 483 each and chain 7 on ``ring_clk`` has 300. No chain inverts (scan shift simulation, release 1.0).
 
 Power
 ~~~~~
@@ -654,7 +656,7 @@ The block uses 0.067% of the 3% limit per rail, which leaves 2.93% for the chip'
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps and supply pins. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 belongs to the chip: the block draws nothing on it (read-back, and the project's own TopMetal2 check in the release run), and the abstract leaves it free over the whole block. The chip's TopMetal2 over the block, its straps and rings included, must keep the kit's rules:
+Signals inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps and supply pins. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 belongs to the chip: the block draws nothing on it (read-back of release 1.0, and the project's own TopMetal2 check in the same run), and the abstract leaves it free over the whole block. The chip's TopMetal2 over the block, its straps and rings included, must keep the kit's rules:
 
 .. list-table::
    :header-rows: 1
@@ -683,19 +685,19 @@ The views are those of hsc_asap7, built by ``make views LEVEL=hsc_sg13g2`` into 
    * - View
      - Read-back
    * - Layout
-     - one top cell ``braintree_hsc`` over 64 cells, outline 1,253.280 x 1,050.840 um, database unit 1 nm, nothing on TopMetal2 (layer 134)
+     - one top cell ``braintree_hsc`` over 65 cells, outline 1,253.280 x 1,050.840 um, database unit 1 nm, nothing on TopMetal2 (layer 134)
    * - Abstract
      - class BLOCK, 393 signal pins (324 on Metal2, 69 on Metal3), one for each netlist port, every one on the outline, ``VDD`` 32 and ``VSS`` 33 shapes on TopMetal1
    * - Netlists
-     - 115,794 instances in both, each with ``VDD`` and ``VSS`` in the second
+     - 111,119 instances in both, each with ``VDD`` and ``VSS`` in the second
    * - SDC of each mode
-     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0107 ns in ``func`` (release run sign-off +0.011 ns) and +16.343 ns in ``shift``
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0780 ns in ``func`` (release 1.0 sign-off +0.078 ns) and +16.368 ns in ``shift`` (release 1.0 sign-off +16.369 ns)
    * - Timing models
-     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
+     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block except input setup at the slow corner (below)
    * - Parasitics
-     - 52,824 nets each, read in the block's timing
+     - 46,962 nets each, read in the block's timing
 
-The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock period, 0.15 ns, for the reason given for hsc_asap7.
+The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock period, 0.15 ns, for the reason given for hsc_asap7. The slow model misses it at ``s_axis_tvalid``, where it reads an input setup of -0.067 ns against the block's +0.097 ns, and the read-back of release 1.0 fails on it (Limits and open items).
 
 .. list-table::
    :header-rows: 1
@@ -706,27 +708,28 @@ The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock perio
      - Shortest clock to output under the model
      - Run
    * - slow
-     - -0.136 ns (``s_axis_tvalid``)
-     - -0.058 ns (``pt_out_data[63]``)
-     - 0.409 ns
-     - read-back
+     - -0.164 ns (``s_axis_tvalid``), over the tolerance
+     - -0.058 ns (``pt_out_data[31]``)
+     - 0.373 ns
+     - read-back of release 1.0
    * - typical
-     - -0.086 ns (``hop_start[2]``)
-     - -0.032 ns (``pt_out_data[35]``)
-     - 0.269 ns
-     - read-back
+     - -0.102 ns (``s_axis_tvalid``)
+     - -0.033 ns (``pt_out_data[87]``)
+     - 0.241 ns
+     - read-back of release 1.0
    * - fast
-     - -0.057 ns (``pt_in_data[80]``)
-     - -0.021 ns (``pt_out_data[35]``)
-     - 0.155 ns
-     - read-back
+     - -0.068 ns (``s_axis_tvalid``)
+     - -0.021 ns (``pt_out_data[87]``)
+     - 0.144 ns
+     - read-back of release 1.0
 
-With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are -0.088 ns on inputs and -0.142 ns on outputs (read-back).
+With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are -0.113 ns on inputs and -0.146 ns on outputs (read-back of release 1.0).
 
 Limits and open items
 ---------------------
 
-- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 32.3 ps (hsc_asap7) and @@IHPFAST@@ (hsc_sg13g2) under the model (read-back of release 1.0). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block, and 2.7% at one IHP port (below). Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 32.3 ps (hsc_asap7) and 0.144 ns (hsc_sg13g2) under the model (read-back of release 1.0). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **The IHP slow model is outside its tolerance at one input.** It reads the setup of ``s_axis_tvalid`` 0.164 ns (2.7% of the sample period) short of the block, against 0.15 ns allowed (read-back of release 1.0), and the project's own checks fail on it. Until the model is within tolerance, the chip should time ``s_axis_tvalid`` at the slow corner with the netlist, the SPEF and the ``func`` SDC.
 - **IHP setup margin** is +0.078 ns at the slow corner (release 1.0 sign-off, and the same after the ECO in the release 1.0 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no closing round on either level.
 - **The ASAP7 leakage recovery stops early.** Its incremental timing read -249.7 ps of setup at the end of its pass, where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage (release 1.0 flow), against 41% in a trial on an earlier layout. The stage judges its result on the new extraction and on the timing of both modes, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).

@@ -374,10 +374,10 @@ One row per run that reached a stage and decided something. Timing is at the slo
    * - release 1.0: one ``make signoff`` from an empty build folder
      - hsc_sg13g2
      - 70e2e67
-     - sign-off, SIGNOFF PASS
-     - sign-off, SIGNOFF PASS
-     - sign-off, SIGNOFF PASS
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS; own checks 40 of 42 (the slow-corner model of the views, at s_axis_tvalid)
+     - +0.078 ns
+     - 0
+     - +0.046 ns
      - none
      - 0 router markers; DRC clean
      - 694,986

@@ -8,11 +8,12 @@ The picture is the routed `hsc_asap7` block of release 1.0 (101.7 x 84.8 um core
 
 ## Status
 
-- **Release 1.0 is commit 70e2e67.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. (pending at this commit)
+- **Release 1.0 is commit 70e2e67.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. make ended with `Error 1`, on one own-check item of `hsc_sg13g2` (below).
   - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable.
   - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable.
-  - The own checks pass 39 of 39 on `hsc_asap7` and (pending at this commit) on `hsc_sg13g2`, the read-back of every view included.
-  - `signoff run --release` on the same build: (pending at this commit).
+  - The own checks pass 39 of 39 on `hsc_asap7` and 40 of 42 on `hsc_sg13g2`, the read-back of every view included.
+  - **`hsc_sg13g2` is therefore not signed off as a release.** The miss is the only row of `signoff/pending` (`own_checks:hsc_sg13g2_read_views`): the slow-corner timing model reads the input setup of `s_axis_tvalid` as -0.067 ns where the block's own timing reads +0.097 ns, 0.164 ns optimistic against the read-back's tolerance of 0.15 ns (2.5% of the period). The other 205 inputs and every output agree within it. Its cause in the model has not been found.
+  - `signoff run --release` on the same build: running at this commit.
   - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, worst paths in `runs/excerpts/*_final_worst_*.txt`, and the own checks in `runs/excerpts/*_own_checks.txt`.
 - **IHP area is met on the fixed outline**: the cells fill 54.8% of the core, against 59.1% in the release run at 3fcb080. Synthesis takes ABC's buffers out (39,543 cells instead of 81,146), and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers. `scripts/area_growth.py` accounts for every cell that each stage adds (runs, Closure of hsc_sg13g2, section Seventh run).
 - **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
@@ -27,7 +28,7 @@ Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README'
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.0 |
-| Release bars (`--release`) | SIGNOFF PASS | (pending at this commit) | (pending at this commit) | `signoff run --release` on the same build |
+| Release bars (`--release`) | SIGNOFF PASS | running | running | `signoff run --release` on the same build |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
@@ -39,20 +40,21 @@ Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README'
 | Clock-pin slew at typical | 60 ps / 150 ps | 19.2 ps | 72.7 ps | same |
 | Port registers from the clock's mean, func | 50 ps / 0.3 ns | 9.4 ps | 0.120 ns | same |
 | Fanout at most the cells' limit | 8 on IHP | passed | passed | same |
-| Utilization after routing | 53% to 58% | 55.4% | (pending at this commit) | own layout check |
+| Utilization after routing | 53% to 58% | 55.4% | 54.8% | own layout check |
 | Die area (goal) | 9,450 / 1,317,000 um2 | 9,449.6 um2 | 1,316,996.8 um2 | full sign-off |
-| Scan flip-flops, chains | all, 8 | all 3,680 in 8 chains, which shift | (pending at this commit) | own scan shift simulation |
+| Scan flip-flops, chains | all, 8 | all 3,680 in 8 chains, which shift | all 3,680 in 8 chains, which shift | own scan shift simulation |
 | SLVT share, RVT share (ASAP7), after leakage recovery | at most 25%, at least 35% | 0.3%, 78.0% | one Vt | leakage stage; own layout check |
 | Leakage at the slow corner (ASAP7 SS 100 C, IHP 125 C) and typical | reported | 128.4 uW and 12.0 uW (161.9 and 15.7 before recovery) | 45.5 uW and 10.1 uW (one Vt, nothing to recover) | leakage stage report |
 | Static IR drop | 2% / 3% | 0.33% | 0.07% | full sign-off |
 | Power on the workload | reported | 7.65 mW | 34.6 mW | same |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
-| TopMetal2 drawn (IHP) | none | - | (pending at this commit) | own check |
+| TopMetal2 drawn (IHP) | none | - | none | own check |
 | Router markers | 0 | 0 | 0 | route stage and ECO |
 | Synthesized cells, placed cells | bound 90,000 / 60,000 | 31,195, 34,809 | 39,543, 47,453 | full sign-off |
 
 ## Open items
 
+- **The IHP slow-corner timing model** is 0.164 ns optimistic at `s_axis_tvalid` (input setup -0.067 ns in the model, +0.097 ns in the block), over the read-back's 0.15 ns tolerance, so `make signoff` of release 1.0 ended with an error (`signoff/pending`). The models were 0.136 ns optimistic at most on the earlier layout, always on the same side. Until the cause is found, the chip must time that input with the netlist and SPEF (doc/integration.rst).
 - **The leakage stage's incremental timing** read -249.7 ps of setup at the end of its pass where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage, against 41% in a trial on an earlier layout. Its final judgment rests on the new extraction and on both modes' timing, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
 - **IHP closing rounds now resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
 - **The ECO's chain removal** cost setup in every run of this session (to -0.473 ns from +0.133 ns in release 1.0), and the guard repaired it back each time. Its log line prints the two slacks a billion times too large.
