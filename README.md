@@ -13,7 +13,7 @@ The picture is the routed `hsc_asap7` block of release 1.0 (101.7 x 84.8 um core
   - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable.
   - The own checks pass 39 of 39 on `hsc_asap7` and 40 of 42 on `hsc_sg13g2`, the read-back of every view included.
   - **`hsc_sg13g2` is therefore not signed off as a release.** The miss is the only row of `signoff/pending` (`own_checks:hsc_sg13g2_read_views`): the slow-corner timing model reads the input setup of `s_axis_tvalid` as -0.067 ns where the block's own timing reads +0.097 ns, 0.164 ns optimistic against the read-back's tolerance of 0.15 ns (2.5% of the period). The other 205 inputs and every output agree within it. Its cause in the model has not been found.
-  - `signoff run --release` on the same build: running at this commit.
+  - `signoff run --release` on the same build ended `SIGNOFF PASS` on both levels (28 and 29 checks passed, `runs/excerpts/*_release_bars_summary.txt`). It does not run the project's own checks, so it does not see the miss above.
   - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, worst paths in `runs/excerpts/*_final_worst_*.txt`, and the own checks in `runs/excerpts/*_own_checks.txt`.
 - **IHP area is met on the fixed outline**: the cells fill 54.8% of the core, against 59.1% in the release run at 3fcb080. Synthesis takes ABC's buffers out (39,543 cells instead of 81,146), and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers. `scripts/area_growth.py` accounts for every cell that each stage adds (runs, Closure of hsc_sg13g2, section Seventh run).
 - **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
@@ -28,7 +28,7 @@ Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README'
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.0 |
-| Release bars (`--release`) | SIGNOFF PASS | running | running | `signoff run --release` on the same build |
+| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | `signoff run --release` on the same build |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
