@@ -21,7 +21,7 @@ The picture is the routed `hsc_asap7` block of release 1.0 (101.7 x 84.8 um core
 - **ASAP7 leakage recovery** is a stage after the ECO. It swapped 4,386 LVT cells to RVT, and slow-corner leakage fell from 161.9 to 128.4 uW. Its own incremental timing turned falsely negative late in the pass and refused the later swaps, whose cause is open.
 - **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 7230a2c, which has the flow of release 1.0.
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 6356c48 (1,184 s), and at 7230a2c before the records. The commit that follows changes only this README.
 
 Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README's own commit follows that run and changes only records, documents, the pending list and report scripts.
 
@@ -78,6 +78,7 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 | `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew, and the read-back of every view (`scripts/read_views.sh`) |
 | `scripts/planted_faults.sh LEVEL` | plants a defect for each own check and expects that check to fail on it |
 | `python3 scripts/area_growth.py build/LEVEL` | the cells and area that each stage adds, by reason |
+| `python3 scripts/signoff_summary.py build/signoff/LEVEL/report.json` | one line per sign-off check, as in the excerpts under `runs/excerpts/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 Stages rerun when the content of their inputs changes. Each level pins its thread count, because the router's result depends on it: 8 on hsc_asap7 and 4 on hsc_sg13g2.
