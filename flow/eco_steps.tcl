@@ -247,8 +247,9 @@ proc eco_repair {{repair {}}} {
       # buffering unless the round forbids it.
       set second_setup [sta::worst_slack -max]
       if {$second_setup < $first_setup} {
+        # sta::worst_slack returns the library's time unit already.
         puts [format "eco: setup %.3f after the chains were removed, against %.3f before; repair\
-          again" [sta::time_sta_ui $second_setup] [sta::time_sta_ui $first_setup]]
+          again" $second_setup $first_setup]
         repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap \
           {*}$::eco_repair_options
       }

@@ -20,6 +20,7 @@ reset_x:open_ready:^FAIL\ hop_ready
 layout_checks:utilization:^FAIL\ utilization
 clock_slew:clock_slew:^FAIL\ clock-path\ slew
 read_views:liberty_pin:^FAIL\ .*no\ arc
+read_views:liberty_setup:^FAIL\ slow\ input\ setup
 read_views:sdc_source:^FAIL\ .*source
 read_views:lef_pin:^FAIL\ .*hop_start"
 case $level in

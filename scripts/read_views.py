@@ -3,10 +3,9 @@ import sys
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 
-# Agreement of a model with the block, 2.5% of the sample clock period in each kit's time unit. Timed under the
-# same conditions, the release run's models read up to 19 ps (ASAP7) and 0.136 ns (IHP) under the block, about
-# 2% of the period and always on the short side; the derates that the block's SDC applies reach the model's
-# arcs only in part.
+# Agreement of a model with the block timed as the model was written, 2.5% of the sample clock period in each
+# kit's time unit. write_timing_model sets the SDC's derates aside (OpenSTA, MakeTimingModel::saveSdc), so the
+# block is timed without them for this comparison; the derates' share is a separate figure.
 TOLERANCE = {"asap7": 25.0, "sg13g2": 0.15}
 UNIT = {"asap7": "ps", "sg13g2": "ns"}
 
@@ -96,14 +95,19 @@ def figures(path):
     return found
 
 
-def compare(kit, corner, model_path, block_path, driven=""):
+def compare(kit, corner, model_path, block_path, variant=""):
     model = figures(model_path)
     block = figures(block_path)
     tolerance = TOLERANCE[kit]
     unit = UNIT[kit]
     status = 0
-    if driven:
+    if variant == "driven":
         return compare_driven(corner, model, block, unit)
+    if variant == "derated":
+        return compare_derated(corner, model, block, unit)
+    if variant:
+        print(f"FAIL {corner}: unknown comparison {variant}")
+        return 1
     for kind, label in (("setup", "input setup"), ("output", "clock to output")):
         keys = sorted(key for key in block if key[0] == kind)
         missing = [key[1] for key in keys if key not in model]
@@ -156,6 +160,50 @@ def compare_driven(corner, model, block, unit):
     return 0
 
 
+# With the SDC's derates the block reads later than the model, which has none. The difference is the share of
+# on-chip variation that the chip must add where it times the model, a figure for the integration notes.
+def compare_derated(corner, model, block, unit):
+    for kind, label in (("setup", "input setup"), ("output", "clock to output")):
+        pairs = [(key[1], model[key][1], block[key][1]) for key in block if key[0] == kind and key in model]
+        if not pairs:
+            print(f"FAIL {corner} {label} with the derates: no port timed in both")
+            return 1
+        port, modelled, timed = max(pairs, key=lambda pair: pair[2] - pair[1])
+        print(f"figure {corner} {label} with the derates: the block reads up to {timed - modelled:+.4g} {unit} "
+              f"over the model, at {port} (model {modelled:.4g}, block {timed:.4g})")
+    return 0
+
+
+# Moves every setup value of one input pin of a Liberty model by AMOUNT, a planted defect.
+def shift_setup(path, name, amount):
+    text = read(path)
+    start = text.find(f'pin("{name}")')
+    if start < 0:
+        sys.exit(f"pin {name} not found in {path}")
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    body = text[start:end]
+    count = 0
+
+    def shifted(timing):
+        nonlocal count
+        if not re.search(r"timing_type\s*:\s*setup_", timing.group(0)):
+            return timing.group(0)
+
+        def moved(value):
+            nonlocal count
+            count += 1
+            return f'values("{float(value.group(1)) + float(amount):.5f}")'
+        return re.sub(r'values\("([-+0-9.eE]+)"\)', moved, timing.group(0))
+    body = re.sub(r"timing\(\)\s*\{.*?\n      \}", shifted, body, flags=re.S)
+    if not count:
+        sys.exit(f"pin {name} has no setup value in {path}")
+    with open(path, "w") as stream:
+        stream.write(text[:start] + body + text[end:])
+    print(f"{count} setup values of {name} moved by {amount}")
+    return 0
+
+
 def drop_pin(path, name):
     text = read(path)
     if path.endswith(".lef"):
@@ -183,5 +231,5 @@ def drop_pin(path, name):
 
 if __name__ == "__main__":
     command, arguments = sys.argv[1], sys.argv[2:]
-    action = {"netlists": netlists, "compare": compare, "drop-pin": drop_pin}[command]
+    action = {"netlists": netlists, "compare": compare, "drop-pin": drop_pin, "shift-setup": shift_setup}[command]
     sys.exit(action(*arguments))

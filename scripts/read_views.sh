@@ -26,11 +26,14 @@ done
 # A defect is planted in a copy of the views in the work folder, never in the views themselves.
 case $fault in
     "") ;;
-    liberty_pin|sdc_source|lef_pin)
+    liberty_pin|liberty_setup|sdc_source|lef_pin)
         cp -r "$views" $work/views
         views=$work/views
         case $fault in
             liberty_pin) $PYTHON_EXE scripts/read_views.py drop-pin $views/braintree_hsc_slow.lib 's_axis_tdata[5]' ;;
+            # three times the comparison's tolerance, in the kit's time unit
+            liberty_setup) $PYTHON_EXE scripts/read_views.py shift-setup $views/braintree_hsc_slow.lib s_axis_tvalid \
+                               $([ $kit = asap7 ] && echo 75 || echo 0.45) ;;
             sdc_source) echo "source constraints/hsc_ports.sdc" >> $views/braintree_hsc_shift.sdc ;;
             lef_pin) $PYTHON_EXE scripts/read_views.py drop-pin $views/braintree_hsc.lef 'hop_start[3]' ;;
         esac ;;
@@ -86,7 +89,9 @@ for mode in $modes; do
 done
 
 # TIMING MODELS AGAINST THE BLOCK
-# The block is timed from the database with the corner's SPEF and the functional SDC, one session a corner.
+# The block is timed from the database with the corner's SPEF and the functional SDC, one session a corner. The
+# model is judged against the block timed as it was written, without the SDC's derates; the derates' share and
+# the port driver's effect are figures.
 for corner in $corners; do
     run_tool "model session $corner" $work/model_$corner.log env LEVEL=$level CORNER=$corner \
         LIB=$views/braintree_hsc_$corner.lib WRAPPER=$work/wrapper.v OUT=$work/model_$corner.tsv \
@@ -102,6 +107,9 @@ for corner in $corners; do
     run_tool "comparison at $corner with the port driver" $work/compare_${corner}_driven.log \
         $PYTHON_EXE scripts/read_views.py compare $kit $corner $work/model_$corner.tsv.driven $work/block_$corner.tsv.driven driven
     items_from $work/compare_${corner}_driven.log
+    run_tool "comparison at $corner with the derates" $work/compare_${corner}_derated.log \
+        $PYTHON_EXE scripts/read_views.py compare $kit $corner $work/model_$corner.tsv $work/block_$corner.tsv.derated derated
+    items_from $work/compare_${corner}_derated.log
 done
 
 # VT MIX
