@@ -371,7 +371,9 @@ Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_a
 
 The SDC values are in ps and fF, which each file states with ``set_units``. Fill, decap and tap cells are in both netlists, and the 21 such masters have no Liberty, so OpenSTA reads them as black boxes.
 
-Each model was compared with the block timed in OpenROAD from ``final.odb`` with the corner's SPEF and the ``func`` SDC, under the conditions that the model was written in (ideal input edges, 4 fF on the outputs). The input figure is the setup of a port against its registers (data delay from the port, less the clock latency, plus setup), and the output figure is the clock-to-output delay, each at the worst register of the port. The tolerance is 2.5% of the sample clock period, 25 ps, because the models read up to about 2% of the period short of the block at every port, always on the optimistic side.
+Each model was compared with the block timed in OpenROAD from ``final.odb`` with the corner's SPEF and the ``func`` SDC, under the conditions that the model was written in: ideal input edges, 4 fF on the outputs, and no derates. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes (``MakeTimingModel::saveSdc``), so each model is the block at its corner without on-chip variation (runs, Read-back of the timing models). The input figure is the setup of a port against its registers (data delay from the port, less the clock latency, plus setup), and the output figure is the clock-to-output delay, each at the worst register of the port. The tolerance is 2.5% of the sample clock period, 25 ps.
+
+The last two columns give the derates' share: how much later the block reads with the SDC's derates (0.95 early, 1.05 late) than the model, which the chip must allow for where it times the model (Limits and open items).
 
 .. list-table::
    :header-rows: 1
@@ -380,24 +382,32 @@ Each model was compared with the block timed in OpenROAD from ``final.odb`` with
      - Input setup, largest difference
      - Clock to output, largest difference
      - Shortest clock to output under the model
+     - Derates' share, input setup
+     - Derates' share, clock to output
      - Run
    * - slow
-     - -18.4 ps (``s_axis_tvalid``)
-     - -13.2 ps (``pt_out_data[28]``)
-     - 74.0 ps
+     - -0.0005 ps
+     - +15.3 ps (``scan_out[5]``)
+     - 50.5 ps
+     - 18.4 ps (``s_axis_tvalid``)
+     - 13.2 ps (``pt_out_data[28]``)
      - read-back of release 1.0
    * - typical
-     - -13.6 ps (``s_axis_tvalid``)
-     - -9.1 ps (``pt_out_data[28]``)
-     - 43.3 ps
+     - -0.0005 ps
+     - +9.5 ps (``scan_out[5]``)
+     - 27.1 ps
+     - 13.6 ps (``s_axis_tvalid``)
+     - 9.1 ps (``pt_out_data[28]``)
      - read-back of release 1.0
    * - fast
-     - -10.4 ps (``s_axis_tvalid``)
-     - -6.9 ps (``scan_out[3]``)
-     - 32.3 ps
+     - -0.0009 ps
+     - +6.6 ps (``scan_out[0]``)
+     - 19.5 ps
+     - 10.4 ps (``s_axis_tvalid``)
+     - 6.9 ps (``scan_out[3]``)
      - read-back of release 1.0
 
-With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are -17.1 ps on inputs and -23.8 ps on outputs (read-back of release 1.0).
+With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are +3.9 ps on inputs and +6.8 ps on outputs (read-back of release 1.0).
 
 hsc_sg13g2
 ----------
@@ -693,11 +703,11 @@ The views are those of hsc_asap7, built by ``make views LEVEL=hsc_sg13g2`` into 
    * - SDC of each mode
      - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0780 ns in ``func`` (release 1.0 sign-off +0.078 ns) and +16.368 ns in ``shift`` (release 1.0 sign-off +16.369 ns)
    * - Timing models
-     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block except input setup at the slow corner (below)
+     - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
    * - Parasitics
      - 46,962 nets each, read in the block's timing
 
-The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock period, 0.15 ns, for the reason given for hsc_asap7. The slow model misses it at ``s_axis_tvalid``, where it reads an input setup of -0.067 ns against the block's +0.097 ns, and the read-back of release 1.0 fails on it (Limits and open items).
+The SDC values are in ns and pF. The models were compared as on hsc_asap7, and the tolerance is 2.5% of the sample clock period, 0.15 ns.
 
 .. list-table::
    :header-rows: 1
@@ -706,30 +716,39 @@ The SDC values are in ns and pF. The tolerance is 2.5% of the sample clock perio
      - Input setup, largest difference
      - Clock to output, largest difference
      - Shortest clock to output under the model
+     - Derates' share, input setup
+     - Derates' share, clock to output
      - Run
    * - slow
-     - -0.164 ns (``s_axis_tvalid``), over the tolerance
-     - -0.058 ns (``pt_out_data[31]``)
-     - 0.373 ns
+     - -0.009 ns (``hop_start[0]``)
+     - +0.105 ns (``m_axis_tvalid``)
+     - 0.222 ns
+     - 0.164 ns (``s_axis_tvalid``)
+     - 0.058 ns (``pt_out_data[31]``)
      - read-back of release 1.0
    * - typical
-     - -0.102 ns (``s_axis_tvalid``)
-     - -0.033 ns (``pt_out_data[87]``)
-     - 0.241 ns
+     - -0.009 ns (``s_axis_tdata[2]``)
+     - +0.067 ns (``m_axis_tvalid``)
+     - 0.151 ns
+     - 0.102 ns (``s_axis_tvalid``)
+     - 0.033 ns (``pt_out_data[87]``)
      - read-back of release 1.0
    * - fast
-     - -0.068 ns (``s_axis_tvalid``)
-     - -0.021 ns (``pt_out_data[87]``)
-     - 0.144 ns
+     - -0.008 ns (``pt_in_data[30]``)
+     - +0.042 ns (``m_axis_tvalid``)
+     - 0.085 ns
+     - 0.068 ns (``s_axis_tvalid``)
+     - 0.021 ns (``pt_out_data[87]``)
      - read-back of release 1.0
 
-With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are -0.113 ns on inputs and -0.146 ns on outputs (read-back of release 1.0).
+The output arcs read up to 0.105 ns later than the block at the slow corner, on the safe side. Where in ``write_timing_model`` that comes from was not examined.
+
+With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are +0.068 ns on inputs and +0.049 ns on outputs (read-back of release 1.0).
 
 Limits and open items
 ---------------------
 
-- **Timing models are optimistic and carry one delay per arc.** They read up to about 2% of the sample period short of the block, and 2.7% at one IHP port (below). Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 32.3 ps (hsc_asap7) and 0.144 ns (hsc_sg13g2) under the model (read-back of release 1.0). Hold at the block's outputs and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
-- **The IHP slow model is outside its tolerance at one input.** It reads the setup of ``s_axis_tvalid`` 0.164 ns (2.7% of the sample period) short of the block, against 0.15 ns allowed (read-back of release 1.0), and the project's own checks fail on it. Until the model is within tolerance, the chip should time ``s_axis_tvalid`` at the slow corner with the netlist, the SPEF and the ``func`` SDC.
+- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 18.4 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.0, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and hold at the inputs has a derates' share of its own, which the read-back does not measure. Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
 - **IHP setup margin** is +0.078 ns at the slow corner (release 1.0 sign-off, and the same after the ECO in the release 1.0 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no closing round on either level.
 - **The ASAP7 leakage recovery stops early.** Its incremental timing read -249.7 ps of setup at the end of its pass, where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage (release 1.0 flow), against 41% in a trial on an earlier layout. The stage judges its result on the new extraction and on the timing of both modes, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
