@@ -251,6 +251,16 @@ proc swap {inst master} {
   if {![$inst swapMaster $master]} { error "swapMaster refused [$master getName] on [$inst getName]" }
 }
 
+# A cell swapped back to its first master leaves the timer's incremental update stale. In release 1.0 the
+# stage read -249.7 ps of setup after a rejected batch had been swapped back, where a full update of the same
+# netlist read +20.3 ps, and it refused every later batch on that reading (runs, Routing hsc_asap7). A probe
+# that updated the timing in full after each batch read the two equal after every batch that kept its cells,
+# and apart after every batch that went back whole. So every swap back is followed by a full update.
+proc swap_back {cells} {
+  foreach cell $cells { swap [lindex $cell 0] [lindex $cell 1] }
+  if {[llength $cells]} { sta::delays_invalid }
+}
+
 # SWAPS BY SLACK
 # Each batch is swapped whole, and the timer brings arrival and required times up to date before the next
 # decision: every slack query below (sta::worst_slack, get_property slack_max) runs the incremental update of
@@ -273,18 +283,20 @@ proc try_batch {batch} {
       return [llength $batch]
     }
     set kept {}
+    set back {}
     foreach cell $batch {
       set inst [lindex $cell 0]
       if {[cell_slack $inst max] < $setup_limit || [cell_slack $inst min] < $hold_limit} {
-        swap $inst [lindex $cell 1]
+        lappend back $cell
       } else {
         lappend kept $cell
       }
     }
+    swap_back $back
     if {[llength $kept] == [llength $batch]} break
     set batch $kept
   }
-  foreach cell $batch { swap [lindex $cell 0] [lindex $cell 1] }
+  swap_back $batch
   if {[llength $batch] < 8} { return 0 }
   set half [expr {[llength $batch] / 2}]
   expr {[try_batch [lrange $batch 0 $half-1]] + [try_batch [lrange $batch $half end]]}
@@ -337,6 +349,12 @@ if {$after_slew > $before_slew || $after_capacitance > $before_capacitance} {
   error "slew or capacitance violations grew: $before_slew to $after_slew, $before_capacitance to $after_capacitance"
 }
 set incremental [list [worst $corners max] [worst $corners min]]
+# The incremental result must equal a full update of the same netlist, within 5% of the swaps' setup margin.
+sta::delays_invalid
+set full [list [worst $corners max] [worst $corners min]]
+foreach now $full then $incremental {
+  if {abs($now - $then) > 0.05 * $leakage_setup_margin} { error "incremental timing $incremental, full update $full: the timer was stale" }
+}
 
 
 # MODES
@@ -379,14 +397,16 @@ set undone 0
 set mode_slacks [scene_slacks]
 for {set round 0} {$round < 3 && [llength [negative_scenes $mode_slacks]]} {incr round} {
   puts "leakage: negative slack in [negative_scenes $mode_slacks], undoing swaps on the failing paths"
+  set back {}
   dict for {name masters} $swapped {
     set inst [$block findInst $name]
     if {[cell_slack $inst max] < 0 || [cell_slack $inst min] < 0} {
-      swap $inst [lindex $masters 0]
+      lappend back [list $inst [lindex $masters 0]]
       dict unset swapped $name
       incr undone
     }
   }
+  swap_back $back
   set mode_slacks [scene_slacks]
 }
 if {[llength [negative_scenes $mode_slacks]]} { error "negative slack after undoing $undone swaps: $mode_slacks" }
