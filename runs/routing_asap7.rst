@@ -275,3 +275,49 @@ The leakage stage (``flow/leakage.tcl``) swapped 4,386 LVT cells to RVT in 1,637
 The stage recovered less than the trial on the release run at 3fcb080 (8,851 swaps, 162.9 to 96.7 uW). Its incremental timing ended the pass at -249.7 ps of setup, where the new extraction read +20.3 ps. A batch is kept only while that reading holds the limit, so a false reading refuses every batch after it (4,386 of 11,297 candidates were swapped). That false reading is the one that the first draft of the stage had shown. Neither stale parasitics nor a missed update explained it in the trials on the copy, and its cause is still open. The stage judges its result on the new extraction and on the mode timing, not on the incremental figures, so the false reading costs leakage, not timing.
 
 ``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``): setup +20.3 ps (``excerpts/hsc_asap7_final_worst_setup.txt``), hold +4.4 ps at FF (``excerpts/hsc_asap7_final_worst_hold.txt``), shift +4.26 ns, clock-pin slew 19.2 ps, port registers within 9.4 ps of the clock's mean, drop 0.33%, power 7.65 mW, and the die area goal met at 9,449.6 um2. The setup slack sits at the leakage stage's limit of 20 ps, which the stage spent down from +73.3 ps. The project's own checks, run by the same make, pass 39 of 39 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.4%, the Vt mix is SLVT 0.3%, LVT 21.7% and RVT 78.0%, and every view reads back, each timing model within 18.4 ps of the block's own timing at the slow corner. This is the signed-off ``hsc_asap7`` of release 1.0.
+
+The leakage stage's stale timing
+--------------------------------
+
+A probe (a copy of ``flow/leakage.tcl`` with two lines added) ran the stage on a copy of release 1.0's ``eco.odb`` and, after each batch of 400 candidates, read the worst setup slack first from the timer as it stood and then after ``sta::delays_invalid``, which makes the next query time the whole block again. Excerpt of its log::
+
+    diag batch 11 size 400 kept 393: incremental 20.271, after delays_invalid 20.271
+    diag batch 12 size 400 kept 0: incremental -249.706, after delays_invalid 20.271
+    diag batch 13 size 400 kept 0: incremental -368.226, after delays_invalid 20.271
+    diag batch 14 size 400 kept 391: incremental 20.271, after delays_invalid 20.271
+    ...
+    diag batch 21 size 400 kept 0: incremental -372.173, after delays_invalid 20.183
+
+The two readings agreed after every batch that kept its cells, and disagreed after every batch that was swapped back whole. Release 1.0's stage read the same -249.706 ps after batch 12, and, with no full update to correct it, refused every later batch. The cause is thus the timer's incremental update after ``swapMaster`` back to a cell's first master, not the parasitics, which the stage reads once and which stay valid, since no wire changes. Where inside OpenSTA or dbSta's callbacks the update goes wrong was not traced.
+
+Fix (commit 40a40f4): every swap back is followed by ``sta::delays_invalid``. The cells that a failed batch puts back are now chosen on the timing of the whole batch and swapped back together. At the end of the pass the stage compares its incremental slacks with a full update and stops with an error if they differ by more than 1 ps. The stage run once on a copy of release 1.0's ``eco.odb`` with this fix (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - On release 1.0's ECO database
+     - Release 1.0 stage
+     - Stage at 40a40f4
+   * - LVT to RVT swaps, of 11,297 candidates
+     - 4,386
+     - 8,246
+   * - Leakage at the slow corner (SS, 100 C)
+     - 161.9 to 128.4 uW (-20.7%)
+     - 161.9 to 99.9 uW (-38.3%)
+   * - Leakage at typical (TT)
+     - 15.67 to 12.01 uW
+     - 15.67 to 8.92 uW (-43.1%)
+   * - Vt mix after, RVT, LVT, SLVT
+     - 78.0%, 21.7%, 0.3%
+     - 89.0%, 10.6%, 0.3%
+   * - Setup at the end, incremental and on a new extraction
+     - -249.7 and +20.3 ps
+     - +20.371 and +20.371 ps
+   * - Least hold of the modes (``func``, fast corner)
+     - +4.3 ps
+     - +4.341 ps
+   * - Stage run time
+     - 1,637 s
+     - 993 s
+
+In the generator loops RVT rose from 55.6% to 85.9% of the cells, and in the correction multiplier from 72.8% to 95.6%. No sign-off run was made on this copy; release 1.1 rebuilds the stage from an empty folder.
