@@ -316,8 +316,8 @@ Fix (commit 40a40f4): every swap back is followed by ``sta::delays_invalid``. Th
    * - Least hold of the modes (``func``, fast corner)
      - +4.3 ps
      - +4.341 ps
-   * - Time of the swap pass
-     - 1,637 s
+   * - Time of the swap pass (report line ``Swaps``)
+     - 1,256 s
      - 659 s
 
 In the generator loops RVT rose from 55.6% to 85.9% of the cells, and in the correction multiplier from 72.8% to 95.6%. No sign-off run was made on this copy; release 1.1 rebuilds the stage from an empty folder.
