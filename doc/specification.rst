@@ -277,7 +277,7 @@ On hsc_asap7, synthesis maps the logic to RVT and LVT cells and the flip-flops t
 
 A swap keeps the layout only if the two cells share their footprint. The stage compares every pair of Vt variants of the library in the database built from the kit's LEF files (636 pairs of 212 cells): width, height, site, pin names, directions and uses, every pin rectangle on every layer, and the obstructions. Each variant draws its Vt implant as obstructions on its own layers (RVTN and RVTP, LVTN and LVTP, SLVTN and SLVTP), which are compared by shape. No pair differs, and the stage stops if one does. The extraction after recovery equals the ECO's apart from the cell names on the pins.
 
-In release 1.0 (70e2e67) the stage swapped 4,386 LVT cells to RVT on hsc_asap7. Leakage fell from 161.9 to 128.4 uW at the slow corner (SS, 100 C) and from 15.67 to 12.01 uW at the typical corner. The mix went from 65.4% RVT, 34.3% LVT and 0.3% SLVT of the cells to 78.0%, 21.7% and 0.3% (79.1%, 20.8% and 0.1% of the area). In the generator loops (their registers and the logic in their fan-in cones) RVT rose from 55.6% to 69.0%, and in the correction multiplier from 72.8% to 85.9%, with no SLVT in either. The stage's own timing refused the later batches on a false reading (runs, Routing hsc_asap7, section Release 1.0), so the recovery is smaller than a trial on an earlier layout reached (162.9 to 96.7 uW).
+In release 1.1 (40a40f4) the stage swapped 8,246 LVT cells to RVT on hsc_asap7. Leakage fell from 161.9 to 99.9 uW at the slow corner (SS, 100 C) and from 15.67 to 8.92 uW at the typical corner. The mix went from 65.4% RVT, 34.3% LVT and 0.3% SLVT of the cells to 89.0%, 10.6% and 0.3% (89.2%, 10.7% and 0.1% of the area). In the generator loops (their registers and the logic in their fan-in cones) RVT rose from 55.6% to 85.9%, and in the correction multiplier from 72.8% to 95.6%, with no SLVT in either. After every swap back the stage times the block in full, since the timer's incremental update read false misses after a batch had gone back, and release 1.0's stage had stopped on such a reading at 4,386 swaps and 128.4 uW (runs, Routing hsc_asap7, section The leakage stage's stale timing).
 
 IHP SG13G2 has one threshold voltage, so the stage swaps nothing there.
 
@@ -303,7 +303,7 @@ The RTL is frozen at commit 035ebc9, with ``TERMS = 2``. Later RTL changes need 
      - 4,816 um2
      - 8,625 um2
      - 55.8%
-     - release 1.0 at 70e2e67 (runs, Routing hsc_asap7, section Release 1.0)
+     - release 1.0 at 70e2e67 and release 1.1 at 40a40f4, equal up to the leakage stage, which changes no cell's size (runs, Routing hsc_asap7, section Release 1.0)
    * - hsc_sg13g2
      - 694,986 um2
      - 1,267,845 um2

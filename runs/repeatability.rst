@@ -123,3 +123,35 @@ Release 1.0 (70e2e67) was built by ``make signoff`` in a clean clone from an emp
      - +0.078 ns, +0.039 ns in both
 
 On ``hsc_sg13g2`` the mirroring pass chose differently for the same two cells at placement and again at the tree stage, and a later legalization gave both cells the same orientation in both builds, so the layouts from the ECO on are equal. The spread that the tool's choice caused is therefore nil on this commit. The databases stay different as files, and ``eco.def`` and ``final.def``, the SPEF bodies and the GDS content are the comparison that counts.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 (40a40f4) was built by ``make signoff`` in a clean clone from an empty build folder, as release 1.0 (70e2e67) was. Between the two commits the stages up to the ECO changed in one log line of the ECO (the slacks of the chain-removal guard, now printed in the library's unit), and the leakage stage changed in how it times swaps back (runs, Routing hsc_asap7, section The leakage stage's stale timing). A third build, at dc5db10, was stopped during routing when the leakage fix was committed; its outputs up to placement are in the table too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - hsc_asap7
+     - hsc_sg13g2
+   * - ``synth.v``
+     - equal in all three builds
+     - equal in all three builds
+   * - ``place.def``
+     - equal in all three builds
+     - 70e2e67 and dc5db10 equal; 40a40f4 differs in the orientation of ``_62812_`` and ``_62814_``
+   * - SPEF after routing, body
+     - equal
+     - equal
+   * - ``eco.def``, SPEF after the ECO, body
+     - equal
+     - equal
+   * - ``final.def``, ``final.gds``
+     - differ, as the leakage stage differs
+     - equal; the GDS equal in content (KLayout ``LayoutDiff``), its bytes differing in 402 places, all in the date fields
+   * - slack after the ECO
+     - +73.272 ps, +7.207 ps in both
+     - +0.078 ns, +0.039 ns in both
+
+The leakage stage of release 1.1 gave the same report, swap for swap, as its trial on a copy of release 1.0's ``eco.odb`` at 4 threads (8,246 swaps, 99.918 uW), apart from its run times. On ``hsc_sg13g2`` the mirroring pass chose the other orientation for the same two cells once more, and again a later legalization evened it out by the ECO.
