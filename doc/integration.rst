@@ -5,10 +5,10 @@ Braintree-HSC is delivered as two flat, logic-only hard blocks with the top modu
 
 Two runs give the figures, and each figure names its run:
 
-- **release 1.0 (70e2e67)**: one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.0 sign-off), the flow reports of the same build give the leakage figures (release 1.0 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
-- **read-back of release 1.0**: ``scripts/read_views.sh LEVEL`` on the views that release 1.0 wrote into ``build/LEVEL/views``, a standalone SDC for each mode among them. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
+- **release 1.1 (40a40f4)**: one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``, the project's own checks passed on both, and make exited 0. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.1 sign-off), the flow reports of the same build give the leakage figures (release 1.1 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
+- **read-back of release 1.1**: ``scripts/read_views.sh LEVEL`` on the views that release 1.1 wrote into ``build/LEVEL/views``, a standalone SDC for each mode among them, run by the same make. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
 
-The project's own checks passed on hsc_asap7. On hsc_sg13g2 they failed two items, both on the input setup of the slow timing model (Views of hsc_sg13g2, below), so ``make signoff`` ended with an error although both levels passed sign-off.
+Release 1.1 gives the same layout as release 1.0 (70e2e67) on ``hsc_sg13g2``, and on ``hsc_asap7`` up to the leakage recovery, which swapped more cells to RVT in release 1.1 (runs, Repeatable builds).
 
 hsc_asap7
 ---------
@@ -16,7 +16,7 @@ hsc_asap7
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 106.056 x 89.100 um (read-back of release 1.0, LEF and GDS agree) around a core of 101.736 x 84.780 um. Signal pins are on M4 (west and east edges) and M5 (north and south edges). Positions are pin centres along the edge, x from the west edge for north and south pins and y from the south edge for west and east pins (read-back of release 1.0).
+The block is a rectangle of 106.056 x 89.100 um (read-back of release 1.1, LEF and GDS agree) around a core of 101.736 x 84.780 um. Signal pins are on M4 (west and east edges) and M5 (north and south edges). Positions are pin centres along the edge, x from the west edge for north and south pins and y from the south edge for west and east pins (read-back of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ The block is a rectangle of 106.056 x 89.100 um (read-back of release 1.0, LEF a
 Pass-through
 ~~~~~~~~~~~~
 
-The chip's capture-to-DMA route crosses the block on the pass-through bus: ``pt_in_data`` (128 bits) and ``pt_in_valid`` enter on the north edge and leave as ``pt_out_data`` and ``pt_out_valid`` on the south edge, 1.4 to 2.6 um further east (read-back of release 1.0). The bus has two register stages on ``clk`` and no logic on the data. A beat sampled at edge ``k`` leaves right after edge ``k + 1``. The stages have no reset and keep running through either reset. Stage 1 sits in a fenced band just inside the north edge and stage 2 inside the south edge, and the route between them runs north to south on M5 and M7 through the middle half of the block.
+The chip's capture-to-DMA route crosses the block on the pass-through bus: ``pt_in_data`` (128 bits) and ``pt_in_valid`` enter on the north edge and leave as ``pt_out_data`` and ``pt_out_valid`` on the south edge, 1.4 to 2.6 um further east (read-back of release 1.1). The bus has two register stages on ``clk`` and no logic on the data. A beat sampled at edge ``k`` leaves right after edge ``k + 1``. The stages have no reset and keep running through either reset. Stage 1 sits in a fenced band just inside the north edge and stage 2 inside the south edge, and the route between them runs north to south on M5 and M7 through the middle half of the block.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,11 +237,11 @@ The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each o
    * - ``clk``
      - 0.255, 0.186, 0.148 ns
      - 9.4 ps at most (limit 50 ps)
-     - release 1.0 sign-off, ``clocks``
+     - release 1.1 sign-off, ``clocks``
    * - ``ring_clk``
      - 0.120, 0.087, 0.069 ns
      - 1.9 ps at most
-     - release 1.0 sign-off, ``clocks``
+     - release 1.1 sign-off, ``clocks``
 
 Resets
 ~~~~~~
@@ -274,7 +274,7 @@ At power-up the flip-flops start unknown, and no flip-flop has an asynchronous r
 4. Start transfers once ``s_axis_tready`` and ``hop_ready`` are high. A transfer in the first clock with ready high is accepted.
 5. Expect ``pt_out_valid`` to be defined two ``clk`` edges after ``pt_in_valid`` is, and ``pt_out_data`` only after the first beat has passed.
 
-The four-state simulation of release 1.0 followed this order, releasing both resets at once after four ``ring_clk`` periods, and found every control output known at each ``clk`` sample after the release. The specification does not order the release of the two resets.
+The four-state simulation of release 1.1 followed this order, releasing both resets at once after four ``ring_clk`` periods, and found every control output known at each ``clk`` sample after the release. The specification does not order the release of the two resets.
 
 Scan
 ~~~~
@@ -301,7 +301,7 @@ Every flip-flop is scanned, 3,680 in eight chains. No chain crosses a clock, so 
      - 300
      -
 
-The chain lengths come from the scan shift simulation of release 1.0, which shifted 728 bits through each chain. The protocol is:
+The chain lengths come from the scan shift simulation of release 1.1, which shifted 728 bits through each chain. The protocol is:
 
 - ``test_mode`` is 1 for the whole test session. It bypasses the reset synchronizers, so the reset pins act at the next clock edge.
 - ``scan_en`` is 1 while shifting. It opens every clock gate, and the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]``.
@@ -323,11 +323,11 @@ Power
    * - Straps
      - M9 0.4 um wide at 5.13 um pitch per net (``VDD`` and ``VSS`` 2.565 um apart), M8 0.12 um wide at 10.26 um pitch
    * - Power on the workload
-     - 7.65 mW (release 1.0 sign-off)
+     - 7.62 mW (release 1.1 sign-off)
    * - Leakage at the slow corner
-     - 128.4 uW after leakage recovery, 161.9 uW before (release 1.0 flow)
+     - 99.9 uW after leakage recovery, 161.9 uW before (release 1.1 flow)
    * - Static drop, worst rail
-     - 0.33% (2.32 mV on ``VSS``, 1.78 mV on ``VDD``), release 1.0 sign-off, with every M9 pin shape ideally fed
+     - 0.33% (2.32 mV on ``VSS``, 1.78 mV on ``VDD``), release 1.1 sign-off, with every M9 pin shape ideally fed
 
 The static drop limit of 2% per rail is shared between the levels, since their drops add. The block uses 0.33%, which leaves 1.67% for the chip's own grid. The block was judged with every M9 strap fed. A feed every 51.3 um, which leaves most straps fed sideways through the 0.12 um M8 straps, drops 1.5% to 6% by a mesh estimate (design review, GR-1), so the chip must feed every M9 strap or widen its own distribution above M9.
 
@@ -349,7 +349,7 @@ Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_a
      - Read-back
    * - Layout
      - ``braintree_hsc.gds``
-     - one top cell ``braintree_hsc`` over 146 cells, outline 106.056 x 89.100 um, database unit 0.25 nm
+     - one top cell ``braintree_hsc`` over 143 cells, outline 106.056 x 89.100 um, database unit 0.25 nm
    * - Abstract
      - ``braintree_hsc.lef``
      - class BLOCK, 393 signal pins (324 on M5, 69 on M4), one for each netlist port, every one on the outline, ``VDD`` and ``VSS`` 20 shapes each on M9
@@ -358,7 +358,7 @@ Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_a
      - 77,012 instances in both, each with ``VDD`` and ``VSS`` in the second
    * - SDC of each mode
      - ``braintree_hsc_func.sdc``, ``braintree_hsc_shift.sdc``
-     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +20.271 ps in ``func`` (release 1.0 sign-off +20.3 ps) and +4,267.6 ps in ``shift`` (release 1.0 sign-off +4,262.8 ps)
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +20.372 ps in ``func`` (release 1.1 sign-off +20.4 ps) and +4,267.6 ps in ``shift`` (release 1.1 sign-off +4,262.8 ps)
    * - Timing model of each corner
      - ``braintree_hsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
@@ -367,7 +367,7 @@ Every view is written into ``build/hsc_asap7/views`` by ``make views LEVEL=hsc_a
      - 34,743 nets each, read in the block's timing
    * - Vt mix
      - ``braintree_hsc_vt_mix.txt``
-     - 78.0% RVT, 21.7% LVT, 0.3% SLVT of 34,809 cells, counted after the leakage recovery
+     - 89.0% RVT, 10.6% LVT, 0.3% SLVT of 34,809 cells, counted after the leakage recovery
 
 The SDC values are in ps and fF, which each file states with ``set_units``. Fill, decap and tap cells are in both netlists, and the 21 such masters have no Liberty, so OpenSTA reads them as black boxes.
 
@@ -389,25 +389,25 @@ The last two columns give the derates' share: how much later the block reads wit
      - -0.0005 ps
      - +15.3 ps (``scan_out[5]``)
      - 50.5 ps
-     - 18.4 ps (``s_axis_tvalid``)
+     - 19.7 ps (``s_axis_tvalid``)
      - 13.2 ps (``pt_out_data[28]``)
-     - read-back of release 1.0
+     - read-back of release 1.1
    * - typical
      - -0.0005 ps
      - +9.5 ps (``scan_out[5]``)
      - 27.1 ps
-     - 13.6 ps (``s_axis_tvalid``)
+     - 14.1 ps (``s_axis_tvalid``)
      - 9.1 ps (``pt_out_data[28]``)
-     - read-back of release 1.0
+     - read-back of release 1.1
    * - fast
      - -0.0009 ps
      - +6.6 ps (``scan_out[0]``)
      - 19.5 ps
-     - 10.4 ps (``s_axis_tvalid``)
-     - 6.9 ps (``scan_out[3]``)
-     - read-back of release 1.0
+     - 10.6 ps (``s_axis_tvalid``)
+     - 7.2 ps (``scan_out[3]``)
+     - read-back of release 1.1
 
-With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are +3.9 ps on inputs and +6.8 ps on outputs (read-back of release 1.0).
+With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are +3.9 ps on inputs and +6.8 ps on outputs (read-back of release 1.1).
 
 hsc_sg13g2
 ----------
@@ -415,7 +415,7 @@ hsc_sg13g2
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 1,253.280 x 1,050.840 um (read-back of release 1.0, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. The cells take 694,986 um2, 54.8% of the core (release 1.0 sign-off), within the 58% that the specification allows. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back of release 1.0).
+The block is a rectangle of 1,253.280 x 1,050.840 um (read-back of release 1.1, LEF and GDS agree) around a core of 1,233.12 x 1,028.16 um. The cells take 694,986 um2, 54.8% of the core (release 1.1 sign-off), within the 58% that the specification allows. Signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges). Positions are measured as on hsc_asap7 (read-back of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,7 @@ The block is a rectangle of 1,253.280 x 1,050.840 um (read-back of release 1.0, 
 Pass-through
 ~~~~~~~~~~~~
 
-The pass-through bus behaves as on hsc_asap7. It enters on the north edge (348.960 to 868.320 um) and leaves on the south edge (313.440 to 894.240 um, read-back of release 1.0), so the bits are spread wider on the south edge than on the north. The route between the two stages runs north to south on Metal4.
+The pass-through bus behaves as on hsc_asap7. It enters on the north edge (348.960 to 868.320 um) and leaves on the south edge (313.440 to 894.240 um, read-back of release 1.1), so the bits are spread wider on the south edge than on the north. The route between the two stages runs north to south on Metal4.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,21 +626,21 @@ The budgets have the same shares and the same reference as on hsc_asap7. They as
    * - ``clk``
      - 1.997, 1.250, 0.832 ns
      - 0.120 ns at most (limit 0.3 ns)
-     - release 1.0 sign-off, ``clocks``
+     - release 1.1 sign-off, ``clocks``
    * - ``ring_clk``
      - 0.880, 0.547, 0.359 ns
      - 0.034 ns at most
-     - release 1.0 sign-off, ``clocks``
+     - release 1.1 sign-off, ``clocks``
 
 Resets
 ~~~~~~
 
-Resets, the power-up order and the reset of one domain alone are as on hsc_asap7. The minimum low time of each reset is four ``ring_clk`` periods, 160 ns, which is 26 ``clk`` periods. The four-state simulation of release 1.0 found every control output known after the release, as on hsc_asap7.
+Resets, the power-up order and the reset of one domain alone are as on hsc_asap7. The minimum low time of each reset is four ``ring_clk`` periods, 160 ns, which is 26 ``clk`` periods. The four-state simulation of release 1.1 found every control output known after the release, as on hsc_asap7.
 
 Scan
 ~~~~
 
-The chains and the protocol are as on hsc_asap7, with the shift period of 40 ns on both clocks. Chain 0 has 482 flip-flops, chains 1 to 6 have 483 each and chain 7 on ``ring_clk`` has 300. No chain inverts (scan shift simulation, release 1.0).
+The chains and the protocol are as on hsc_asap7, with the shift period of 40 ns on both clocks. Chain 0 has 482 flip-flops, chains 1 to 6 have 483 each and chain 7 on ``ring_clk`` has 300. No chain inverts (scan shift simulation, release 1.1).
 
 Power
 ~~~~~
@@ -657,16 +657,16 @@ Power
    * - Straps
      - TopMetal1 and Metal5, 2.2 um wide at 37.8 um pitch
    * - Power on the workload
-     - 34.6 mW (release 1.0 sign-off)
+     - 34.6 mW (release 1.1 sign-off)
    * - Static drop, worst rail
-     - 0.067% (0.805 mV on ``VSS``, 0.748 mV on ``VDD``), release 1.0 sign-off, with every TopMetal1 pin shape ideally fed
+     - 0.067% (0.805 mV on ``VSS``, 0.748 mV on ``VDD``), release 1.1 sign-off, with every TopMetal1 pin shape ideally fed
 
 The block uses 0.067% of the 3% limit per rail, which leaves 2.93% for the chip's grid.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps and supply pins. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 belongs to the chip: the block draws nothing on it (read-back of release 1.0, and the project's own TopMetal2 check in the same run), and the abstract leaves it free over the whole block. The chip's TopMetal2 over the block, its straps and rings included, must keep the kit's rules:
+Signals inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps and supply pins. The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 belongs to the chip: the block draws nothing on it (read-back of release 1.1, and the project's own TopMetal2 check in the same run), and the abstract leaves it free over the whole block. The chip's TopMetal2 over the block, its straps and rings included, must keep the kit's rules:
 
 .. list-table::
    :header-rows: 1
@@ -701,7 +701,7 @@ The views are those of hsc_asap7, built by ``make views LEVEL=hsc_sg13g2`` into 
    * - Netlists
      - 111,119 instances in both, each with ``VDD`` and ``VSS`` in the second
    * - SDC of each mode
-     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0780 ns in ``func`` (release 1.0 sign-off +0.078 ns) and +16.368 ns in ``shift`` (release 1.0 sign-off +16.369 ns)
+     - each sources nothing and reads alone against the netlist with no warning. With the slow SPEF, OpenSTA reads a worst setup slack of +0.0780 ns in ``func`` (release 1.1 sign-off +0.078 ns) and +16.368 ns in ``shift`` (release 1.1 sign-off +16.369 ns)
    * - Timing models
      - one pin for each netlist port, arcs on the block's own clocks, within tolerance of the block (below)
    * - Parasitics
@@ -725,34 +725,34 @@ The SDC values are in ns and pF. The models were compared as on hsc_asap7, and t
      - 0.222 ns
      - 0.164 ns (``s_axis_tvalid``)
      - 0.058 ns (``pt_out_data[31]``)
-     - read-back of release 1.0
+     - read-back of release 1.1
    * - typical
      - -0.009 ns (``s_axis_tdata[2]``)
      - +0.067 ns (``m_axis_tvalid``)
      - 0.151 ns
      - 0.102 ns (``s_axis_tvalid``)
      - 0.033 ns (``pt_out_data[87]``)
-     - read-back of release 1.0
+     - read-back of release 1.1
    * - fast
      - -0.008 ns (``pt_in_data[30]``)
      - +0.042 ns (``m_axis_tvalid``)
      - 0.085 ns
      - 0.068 ns (``s_axis_tvalid``)
      - 0.021 ns (``pt_out_data[87]``)
-     - read-back of release 1.0
+     - read-back of release 1.1
 
 The output arcs read up to 0.105 ns later than the block at the slow corner, on the safe side. Where in ``write_timing_model`` that comes from was not examined.
 
-With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are +0.068 ns on inputs and +0.049 ns on outputs (read-back of release 1.0).
+With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are +0.068 ns on inputs and +0.049 ns on outputs (read-back of release 1.1).
 
 Limits and open items
 ---------------------
 
-- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 18.4 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.0, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and hold at the inputs has a derates' share of its own, which the read-back does not measure. Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
-- **IHP setup margin** is +0.078 ns at the slow corner (release 1.0 sign-off, and the same after the ECO in the release 1.0 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
-- **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no closing round on either level.
-- **The ASAP7 leakage recovery stops early.** Its incremental timing read -249.7 ps of setup at the end of its pass, where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage (release 1.0 flow), against 41% in a trial on an earlier layout. The stage judges its result on the new extraction and on the timing of both modes, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
-- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. On release 1.0 a later legalization evens them out, so two builds give the same layout from the ECO on, but a different netlist may keep the difference (runs, Repeatable builds). The ASAP7 build repeats, so its clock latency and port-register spread hold for every build of release 1.0.
+- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 19.7 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.1, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and hold at the inputs has a derates' share of its own, which the read-back does not measure. Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **IHP setup margin** is +0.078 ns at the slow corner (release 1.1 sign-off, and the same after the ECO in the release 1.1 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
+- **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no closing round on either level.
+- **The ASAP7 leakage recovery** swapped 8,246 LVT cells to RVT (release 1.1 flow). The timer's incremental update after a swap back read false misses, which stopped release 1.0's recovery at 4,386 swaps; every swap back is now followed by a full update (runs, Routing hsc_asap7, section The leakage stage's stale timing).
+- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. On releases 1.0 and 1.1 a later legalization evens them out, so two builds give the same layout from the ECO on, but a different netlist may keep the difference (runs, Repeatable builds). The ASAP7 build repeats, so its clock latency and port-register spread hold for every build of release 1.1.
 - **Only ``func`` and ``shift`` are signed off.** Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own.
 - **The ASAP7 abstract** obstructs M1 to M9 over the whole block, so it offers the chip none of the M8 and M9 tracks that the block's straps leave free.
 - **The M9 feed of hsc_asap7** relies on the chip feeding every strap (design review, GR-1).

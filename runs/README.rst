@@ -382,3 +382,36 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 694,986
      - Closure of hsc_sg13g2 at its fixed outline, section Release 1.0
+   * - leakage stage trial with a full update after each swap back, on a copy of release 1.0's ``eco.odb``
+     - hsc_asap7
+     - 40a40f4
+     - leakage recovery, 8,246 swaps, 161.9 to 99.9 uW
+     - +20.4 ps
+     - 0
+     - +7.2 ps (flow SDC)
+     - none
+     - -
+     - 4,816
+     - Routing hsc_asap7, section The leakage stage's stale timing
+   * - release 1.1: one ``make signoff`` from an empty build folder
+     - hsc_asap7
+     - 40a40f4
+     - sign-off, SIGNOFF PASS; leakage recovery; own checks 39 of 39
+     - +20.4 ps
+     - 0
+     - +4.4 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,816
+     - Routing hsc_asap7, section Release 1.1
+   * - release 1.1: one ``make signoff`` from an empty build folder
+     - hsc_sg13g2
+     - 40a40f4
+     - sign-off, SIGNOFF PASS; own checks 41 of 41
+     - +0.078 ns
+     - 0
+     - +0.046 ns
+     - none
+     - 0 router markers; DRC clean
+     - 694,986
+     - Closure of hsc_sg13g2 at its fixed outline, section Release 1.1

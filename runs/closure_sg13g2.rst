@@ -579,4 +579,16 @@ The ECO's first repair reached +0.133 ns. Removing 27 chained rebuffer cells too
 
 Each gated group's registers now hang at one depth. After the ECO the generator loop gates spread 0.139 and 0.137 ns (``reports/final_gated_groups.txt``), where in the release run at 3fcb080 two registers of one loop gate were clocked 0.30 ns apart (1.949 against 1.647 ns) and 13 of 386 registers sat one level up.
 
-``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``): setup +0.078 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.046 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), mode shift +16.37 ns, clock-pin slew 72.7 ps, port registers within 0.120 ns of the clock's mean, drop 0.07%, power 34.6 mW, 694,986 um2 of cells (54.8% of the core by sign-off's count), and the die area goal met at 1,316,997 um2. The project's own checks, run by the same make, pass 40 of 42 (``excerpts/hsc_sg13g2_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 54.8% and nothing is drawn on TopMetal2. The read-back of the views fails on the slow-corner timing model, which reads the input setup of ``s_axis_tvalid`` as -0.067 ns where the block's own timing reads +0.097 ns, 0.164 ns optimistic against its tolerance of 0.15 ns (the comparison's exit and its item count as two). ``make signoff`` therefore ended with ``Error 1``. The IHP utilization row has left the pending list, and this miss is its only row. The layout of ``hsc_sg13g2`` is signed off; its timing model for the slow corner is not fit for hand-off at ``s_axis_tvalid`` until the cause is found.
+``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_1_0_signoff_summary.txt``): setup +0.078 ns at the slow corner (``excerpts/hsc_sg13g2_release_1_0_worst_setup.txt``), hold +0.046 ns at the fast corner (``excerpts/hsc_sg13g2_release_1_0_worst_hold.txt``), mode shift +16.37 ns, clock-pin slew 72.7 ps, port registers within 0.120 ns of the clock's mean, drop 0.07%, power 34.6 mW, 694,986 um2 of cells (54.8% of the core by sign-off's count), and the die area goal met at 1,316,997 um2. The project's own checks, run by the same make, pass 40 of 42 (``excerpts/hsc_sg13g2_release_1_0_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 54.8% and nothing is drawn on TopMetal2. The read-back of the views fails on the slow-corner timing model, which reads the input setup of ``s_axis_tvalid`` as -0.067 ns where the block's own timing reads +0.097 ns, 0.164 ns optimistic against its tolerance of 0.15 ns (the comparison's exit and its item count as two). ``make signoff`` therefore ended with ``Error 1``. The IHP utilization row has left the pending list, and this miss is its only row. The layout of ``hsc_sg13g2`` is signed off; its timing model for the slow corner is not fit for hand-off at ``s_axis_tvalid`` until the cause is found.
+
+Release 1.1
+-----------
+
+Release 1.1 (40a40f4) was built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Its ``hsc_sg13g2`` flow differs from release 1.0's in one log line of the ECO, and its layout equals release 1.0's from the ECO on: equal ``eco.def`` and ``final.def``, equal SPEF bodies, and GDS content equal by KLayout's ``LayoutDiff`` (runs, Repeatable builds). The mirroring pass flipped ``_62812_`` and ``_62814_`` the other way at placement, and the global route read +0.127 ns, as in release 1.0. The ECO's guard now logs the slacks in the library's unit::
+
+    eco: 27 chained rebuffer cells, 27 removed
+    eco: setup -0.473 after the chains were removed, against 0.133 before; repair again
+
+The ECO ended at +0.078 ns and +0.039 ns, and neither closing round was needed. The cells take 694,986 um2, 54.8% of the core.
+
+``signoff run signoff/hsc_sg13g2.toml -j 4 --out build/signoff/hsc_sg13g2 --record`` ended **SIGNOFF PASS**, 28 checks passed and 6 not applicable (``excerpts/hsc_sg13g2_release_signoff_summary.txt``), with every recorded figure equal to release 1.0's: setup +0.078 ns at the slow corner (``excerpts/hsc_sg13g2_final_worst_setup.txt``), hold +0.046 ns at the fast corner (``excerpts/hsc_sg13g2_final_worst_hold.txt``), shift +16.37 ns, clock-pin slew 72.7 ps, port registers within 0.120 ns of the clock's mean, drop 0.07% and power 34.6 mW. The project's own checks pass 41 of 41 (``excerpts/hsc_sg13g2_own_checks.txt``). The read-back now judges each timing model against the block timed without the SDC's derates, as ``write_timing_model`` writes it; at the slow corner the model reads the input setup within 0.009 ns of the block and the clock-to-output delay within +0.105 ns, and the derates' share is 0.164 ns at ``s_axis_tvalid`` (runs, Read-back of the timing models). make exited 0. This is the signed-off ``hsc_sg13g2`` of release 1.1.

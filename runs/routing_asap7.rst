@@ -270,11 +270,11 @@ Release 1.0 (70e2e67) was built by one ``make signoff SIGNOFF_ARGS=--record`` in
      - +20.3, +7.2
      - 4,816
 
-The leakage stage (``flow/leakage.tcl``) swapped 4,386 LVT cells to RVT in 1,637 s, with every swap pair checked in the LEF (636 pairs of 212 cells). Slow-corner leakage fell from 161.9 to 128.4 uW and typical from 15.67 to 12.01 uW. The mix went from RVT 65.4%, LVT 34.3% and SLVT 0.3% of the cells to RVT 78.0%, LVT 21.7% and SLVT 0.3% (``excerpts/hsc_asap7_leakage.txt``). The ``func`` and ``shift`` constraints, timed in the same session on the ECO's parasitics, kept every slack positive, the least being +4.3 ps of hold at the fast corner in ``func``, so no swap was undone.
+The leakage stage (``flow/leakage.tcl``) swapped 4,386 LVT cells to RVT in 1,637 s, with every swap pair checked in the LEF (636 pairs of 212 cells). Slow-corner leakage fell from 161.9 to 128.4 uW and typical from 15.67 to 12.01 uW. The mix went from RVT 65.4%, LVT 34.3% and SLVT 0.3% of the cells to RVT 78.0%, LVT 21.7% and SLVT 0.3% (``excerpts/hsc_asap7_release_1_0_leakage.txt``). The ``func`` and ``shift`` constraints, timed in the same session on the ECO's parasitics, kept every slack positive, the least being +4.3 ps of hold at the fast corner in ``func``, so no swap was undone.
 
 The stage recovered less than the trial on the release run at 3fcb080 (8,851 swaps, 162.9 to 96.7 uW). Its incremental timing ended the pass at -249.7 ps of setup, where the new extraction read +20.3 ps. A batch is kept only while that reading holds the limit, so a false reading refuses every batch after it (4,386 of 11,297 candidates were swapped). That false reading is the one that the first draft of the stage had shown. Neither stale parasitics nor a missed update explained it in the trials on the copy, and its cause is still open. The stage judges its result on the new extraction and on the mode timing, not on the incremental figures, so the false reading costs leakage, not timing.
 
-``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``): setup +20.3 ps (``excerpts/hsc_asap7_final_worst_setup.txt``), hold +4.4 ps at FF (``excerpts/hsc_asap7_final_worst_hold.txt``), shift +4.26 ns, clock-pin slew 19.2 ps, port registers within 9.4 ps of the clock's mean, drop 0.33%, power 7.65 mW, and the die area goal met at 9,449.6 um2. The setup slack sits at the leakage stage's limit of 20 ps, which the stage spent down from +73.3 ps. The project's own checks, run by the same make, pass 39 of 39 (``excerpts/hsc_asap7_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.4%, the Vt mix is SLVT 0.3%, LVT 21.7% and RVT 78.0%, and every view reads back, each timing model within 18.4 ps of the block's own timing at the slow corner. This is the signed-off ``hsc_asap7`` of release 1.0.
+``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_1_0_signoff_summary.txt``): setup +20.3 ps (``excerpts/hsc_asap7_release_1_0_worst_setup.txt``), hold +4.4 ps at FF (``excerpts/hsc_asap7_release_1_0_worst_hold.txt``), shift +4.26 ns, clock-pin slew 19.2 ps, port registers within 9.4 ps of the clock's mean, drop 0.33%, power 7.65 mW, and the die area goal met at 9,449.6 um2. The setup slack sits at the leakage stage's limit of 20 ps, which the stage spent down from +73.3 ps. The project's own checks, run by the same make, pass 39 of 39 (``excerpts/hsc_asap7_release_1_0_own_checks.txt``): all eight chains shift, no control output is unknown after reset, utilization is 55.4%, the Vt mix is SLVT 0.3%, LVT 21.7% and RVT 78.0%, and every view reads back, each timing model within 18.4 ps of the block's own timing at the slow corner. This is the signed-off ``hsc_asap7`` of release 1.0.
 
 The leakage stage's stale timing
 --------------------------------
@@ -321,3 +321,10 @@ Fix (commit 40a40f4): every swap back is followed by ``sta::delays_invalid``. Th
      - 659 s
 
 In the generator loops RVT rose from 55.6% to 85.9% of the cells, and in the correction multiplier from 72.8% to 95.6%. No sign-off run was made on this copy; release 1.1 rebuilds the stage from an empty folder.
+
+Release 1.1
+-----------
+
+Release 1.1 (40a40f4) was built by one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder, in 9,560 s for both levels. Every ``hsc_asap7`` output up to the ECO equals release 1.0's (runs, Repeatable builds): route 2,021 s with no marker, ECO 2,247 s, +73.272 ps and +7.207 ps after it. The leakage stage, with the full update after every swap back, swapped 8,246 LVT cells to RVT in 596 s. Slow-corner leakage fell from 161.9 to 99.9 uW and typical from 15.67 to 8.92 uW, and the mix went to RVT 89.0%, LVT 10.6% and SLVT 0.3% (``excerpts/hsc_asap7_leakage.txt``). Its incremental slack and the new extraction both read +20.371 ps.
+
+``signoff run signoff/hsc_asap7.toml -j 8 --out build/signoff/hsc_asap7 --record`` ended ``SIGNOFF PASS`` with 27 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_signoff_summary.txt``): setup +20.4 ps (``excerpts/hsc_asap7_final_worst_setup.txt``), hold +4.4 ps at FF (``excerpts/hsc_asap7_final_worst_hold.txt``), shift +4.26 ns, clock-pin slew 19.2 ps, port registers within 9.4 ps of the clock's mean, drop 0.33%, power 7.62 mW (7.65 mW in release 1.0), and the die area goal met at 9,449.6 um2. Sign-off's leakage on the workload at typical fell from 15.1 to 11.1 uW. The project's own checks, run by the same make, pass 39 of 39 (``excerpts/hsc_asap7_own_checks.txt``), every model within 25 ps of the block timed as it was written, and make exited 0. This is the signed-off ``hsc_asap7`` of release 1.1.

@@ -9,8 +9,8 @@ hsc_asap7,exceptions,18
 hsc_asap7,hold_slack_ns,0.004405
 hsc_asap7,max_delays_ns,11
 hsc_asap7,period_ns,1
-hsc_asap7,power_mw,7.65246
-hsc_asap7,setup_slack_ns,0.020271
+hsc_asap7,power_mw,7.62144
+hsc_asap7,setup_slack_ns,0.020371
 hsc_asap7,synth_cells,31195
 hsc_asap7,timed_endpoints,15116
 hsc_asap7,wire_length_um,175313

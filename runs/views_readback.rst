@@ -6,7 +6,7 @@ Release 1.0 (70e2e67) ended ``make signoff`` with an error on one item of the pr
 The miss
 --------
 
-The read-back compares each corner's Liberty model with the block timed in OpenROAD from ``final.odb``, the corner's SPEF and the ``func`` SDC. Release 1.0 read (``runs/excerpts/hsc_sg13g2_own_checks.txt``)::
+The read-back compares each corner's Liberty model with the block timed in OpenROAD from ``final.odb``, the corner's SPEF and the ``func`` SDC. Release 1.0 read (``runs/excerpts/hsc_sg13g2_release_1_0_own_checks.txt``)::
 
     FAIL slow input setup: 206 ports, largest difference -0.1642 ns at s_axis_tvalid (model -0.06729, block 0.09693), tolerance 0.15 ns
     pass slow clock to output: 181 ports, largest difference -0.05814 ns at pt_out_data[31] (model 3.221, block 3.279), tolerance 0.15 ns
