@@ -308,8 +308,8 @@ The RTL is frozen at commit 035ebc9, with ``TERMS = 2``. Later RTL changes need 
      - 694,986 um2
      - 1,267,845 um2
      - 54.8%
-     - release 1.0 at 70e2e67 (runs, Closure of hsc_sg13g2, section Seventh run)
+     - release 1.0 at 70e2e67 and release 1.1 at 40a40f4, the same layout (runs, Closure of hsc_sg13g2, section Seventh run)
 
-The fixed IHP outline was sized from the second routed run (718,392 um2 in the core of 1,223,223 um2 then used). On that outline the third run filled 60.7%. Tie cells shared by up to eight loads and clock branches of ``sg13g2_buf_8`` brought the fourth run to 57.6% without changing the outline (runs, Closure of hsc_sg13g2, section Fourth run: area and margin at global route), and the fifth to 57.7%. The sixth run spread the cells at a global placement density of 0.56, which met setup, and filled 59.1%. Release 1.0 fills 54.8%: synthesis takes ABC's buffers out, and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers (91,800 um2) to the sixth run.
+The fixed IHP outline was sized from the second routed run (718,392 um2 in the core of 1,223,223 um2 then used). On that outline the third run filled 60.7%. Tie cells shared by up to eight loads and clock branches of ``sg13g2_buf_8`` brought the fourth run to 57.6% without changing the outline (runs, Closure of hsc_sg13g2, section Fourth run: area and margin at global route), and the fifth to 57.7%. The sixth run spread the cells at a global placement density of 0.56, which met setup, and filled 59.1%. Releases 1.0 and 1.1 fill 54.8%: synthesis takes ABC's buffers out, and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers (91,800 um2) to the sixth run.
 
 The ASAP7 outline was drawn for a first estimate that the routed block undershoots. Its 4,816 um2 of cells would fill a core of 8,303 um2 at 58%, so the fixed core of 8,625 um2 is 322 um2 (3.9%) larger than the cells need, and the block takes that much more of the chip than a 58% outline would. The free rows carry fill and decap. The outline stays as fixed at RTL freeze.

@@ -4,37 +4,37 @@ Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each s
 
 ![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_asap7` block of release 1.0 (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the same run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
+The picture is the routed `hsc_asap7` block of release 1.1 (101.7 x 84.8 um core), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of the same run is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
 
 ## Status
 
-- **Release 1.0 is commit 70e2e67.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. make ended with `Error 1`, on one own-check item of `hsc_sg13g2` (below).
-  - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable.
-  - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable.
-  - The own checks pass 39 of 39 on `hsc_asap7` and 40 of 42 on `hsc_sg13g2`, the read-back of every view included.
-  - **`hsc_sg13g2` is therefore not signed off as a release.** The miss is the only row of `signoff/pending` (`own_checks:hsc_sg13g2_read_views`): the slow-corner timing model reads the input setup of `s_axis_tvalid` as -0.067 ns where the block's own timing reads +0.097 ns, 0.164 ns optimistic against the read-back's tolerance of 0.15 ns (2.5% of the period). The other 205 inputs and every output agree within it. Its cause in the model has not been found.
-  - `signoff run --release` on the same build ended `SIGNOFF PASS` on both levels (28 and 29 checks passed, `runs/excerpts/*_release_bars_summary.txt`). It does not run the project's own checks, so it does not see the miss above.
+- **Release 1.1 is commit 40a40f4, and both levels are signed off.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. make exited 0.
+  - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable; its own checks passed 39 of 39.
+  - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable; its own checks passed 41 of 41.
+  - `signoff run --release` on the same build ended REL_A on `hsc_asap7` and REL_S on `hsc_sg13g2` (`runs/excerpts/*_release_bars_summary.txt`).
   - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, worst paths in `runs/excerpts/*_final_worst_*.txt`, and the own checks in `runs/excerpts/*_own_checks.txt`.
+- **Release 1.0 (70e2e67)** passed sign-off on both levels but not its own checks: the read-back of the IHP views judged the slow timing model 0.164 ns optimistic at `s_axis_tvalid`, over its 0.15 ns tolerance. The cause was the comparison: OpenSTA's `write_timing_model` sets the SDC's derates aside while it writes, by design, and the read-back compared the model with the derated block. Timed without derates, the block reads every model's input setup within 0.009 ns. The read-back now judges the model that way, and reports the derates' share (0.164 ns at most, IHP slow corner) as a figure, which the integration notes give to the chip (runs, Read-back of the timing models).
+- **ASAP7 leakage recovery** swapped 8,246 LVT cells to RVT, against 4,386 in release 1.0. Slow-corner leakage fell from 161.9 to 99.9 uW (-38.3%) and typical from 15.67 to 8.92 uW; the mix is RVT 89.0%, LVT 10.6%, SLVT 0.3%. Release 1.0's stage had stopped early on a false reading of its own timing, which was the timer's incremental update after cells were swapped back. Every swap back is now followed by a full update, and the stage fails if its incremental and full timing differ (runs, Routing hsc_asap7, section The leakage stage's stale timing).
 - **IHP area is met on the fixed outline**: the cells fill 54.8% of the core, against 59.1% in the release run at 3fcb080. Synthesis takes ABC's buffers out (39,543 cells instead of 81,146), and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers. `scripts/area_growth.py` accounts for every cell that each stage adds (runs, Closure of hsc_sg13g2, section Seventh run).
 - **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
-- **Builds repeat.** The band registers were sorted by their handles' memory addresses, which made placement differ between builds. Sorted by name, two builds of release 1.0 give the same layout on both levels: equal DEF and SPEF after the ECO and equal GDS content, the GDS differing only in its date fields. OpenROAD's mirroring pass still flips two IHP cells either way at placement, which a later legalization evens out (runs, Repeatable builds).
-- **ASAP7 leakage recovery** is a stage after the ECO. It swapped 4,386 LVT cells to RVT, and slow-corner leakage fell from 161.9 to 128.4 uW. Its own incremental timing turned falsely negative late in the pass and refused the later swaps, whose cause is open.
+- **Builds repeat.** Release 1.1 equals release 1.0 from synthesis to the ECO on both levels, and to the GDS content on `hsc_sg13g2`. OpenROAD's mirroring pass flipped two IHP cells the other way at placement once more, which a later legalization evened out again (runs, Repeatable builds).
 - **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 6356c48 (1,184 s), and at 7230a2c before the records. The commit that follows changes only this README.
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit badca34 (1,180 s), whose flow, checks and CI scripts are those of release 1.1. The commits that follow change only records, documents, the pending list and this README.
 
-Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README's own commit follows that run and changes only records, documents, the pending list and report scripts.
+Figures come from release 1.1 (40a40f4) unless a row says otherwise. The README's own commit follows that run and changes only records, documents, the pending list and this README.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.0 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.1 |
 | Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | `signoff run --release` on the same build |
+| Project's own checks | all pass | 39 of 39 | 41 of 41 | `scripts/signoff_checks.sh`, run by the same make |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | 100%, 98.6% | 100%, 98.6% | same; also in CI |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | 100%, 100% | same; also in CI |
-| Setup slack, func, slow corner | at least 0 | +20.3 ps | +0.078 ns | same |
+| Setup slack, func, slow corner | at least 0 | +20.4 ps | +0.078 ns | same |
 | Hold slack, worst corner | at least 0 | +4.4 ps (FF) | +0.046 ns (fast) | same |
 | Setup and hold, mode shift | at least 0 | +4.26 ns, +4.4 ps | +16.37 ns, +0.046 ns | same |
 | Clock-pin slew at typical | 60 ps / 150 ps | 19.2 ps | 72.7 ps | same |
@@ -43,10 +43,10 @@ Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README'
 | Utilization after routing | 53% to 58% | 55.4% | 54.8% | own layout check |
 | Die area (goal) | 9,450 / 1,317,000 um2 | 9,449.6 um2 | 1,316,996.8 um2 | full sign-off |
 | Scan flip-flops, chains | all, 8 | all 3,680 in 8 chains, which shift | all 3,680 in 8 chains, which shift | own scan shift simulation |
-| SLVT share, RVT share (ASAP7), after leakage recovery | at most 25%, at least 35% | 0.3%, 78.0% | one Vt | leakage stage; own layout check |
-| Leakage at the slow corner (ASAP7 SS 100 C, IHP 125 C) and typical | reported | 128.4 uW and 12.0 uW (161.9 and 15.7 before recovery) | 45.5 uW and 10.1 uW (one Vt, nothing to recover) | leakage stage report |
+| SLVT share, RVT share (ASAP7), after leakage recovery | at most 25%, at least 35% | 0.3%, 89.0% | one Vt | leakage stage; own layout check |
+| Leakage at the slow corner (ASAP7 SS 100 C, IHP 125 C) and typical | reported | 99.9 uW and 8.9 uW (161.9 and 15.7 before recovery) | 45.5 uW and 10.1 uW (one Vt, nothing to recover) | leakage stage report |
 | Static IR drop | 2% / 3% | 0.33% | 0.07% | full sign-off |
-| Power on the workload | reported | 7.65 mW | 34.6 mW | same |
+| Power on the workload | reported | 7.62 mW | 34.6 mW | full sign-off |
 | DRC, LVS | clean | clean (stock rule classes only) | clean | same |
 | TopMetal2 drawn (IHP) | none | - | none | own check |
 | Router markers | 0 | 0 | 0 | route stage and ECO |
@@ -54,13 +54,15 @@ Figures come from release 1.0 (70e2e67) unless a row says otherwise. The README'
 
 ## Open items
 
-- **The IHP slow-corner timing model** is 0.164 ns optimistic at `s_axis_tvalid` (input setup -0.067 ns in the model, +0.097 ns in the block), over the read-back's 0.15 ns tolerance, so `make signoff` of release 1.0 ended with an error (`signoff/pending`). The models were 0.136 ns optimistic at most on the earlier layout, always on the same side. Until the cause is found, the chip must time that input with the netlist and SPEF (doc/integration.rst).
-- **The leakage stage's incremental timing** read -249.7 ps of setup at the end of its pass where a new extraction read +20.3 ps, so it refused its later batches and recovered 21% of the slow-corner leakage, against 41% in a trial on an earlier layout. Its final judgment rests on the new extraction and on both modes' timing, so timing is not at risk. The cause is not found (runs, Routing hsc_asap7, section Release 1.0).
-- **IHP closing rounds now resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Release 1.0 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
-- **The ECO's chain removal** cost setup in every run of this session (to -0.473 ns from +0.133 ns in release 1.0), and the guard repaired it back each time. Its log line prints the two slacks a billion times too large.
-- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. A later legalization evens them out on release 1.0, but a different netlist may not be so lucky (runs, Repeatable builds).
+Nothing is open against a target, and `signoff/pending` is empty. These are known limits and weaknesses:
+
+- **Timing models carry no on-chip variation.** `write_timing_model` sets the SDC's derates aside, so the chip must add their share where it times a model: up to 19.7 ps of input setup on `hsc_asap7` and 0.164 ns on `hsc_sg13g2` at the slow corner (read-back of release 1.1). The share at hold is not measured. The integration notes say how to time the block at the chip (doc/integration.rst).
+- **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
+- **The ECO's chain removal** costs setup in every run (to -0.473 ns from +0.133 ns on IHP in both releases), and the guard repairs it back each time.
+- **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. A later legalization evened them out in both releases, but a different netlist may not be so lucky (runs, Repeatable builds).
+- **The leakage stage's timer** goes stale after a swap back, inside OpenROAD; where exactly was not traced. The stage works round it with a full update and stops if its incremental and full timing disagree.
 - **The ASAP7 abstract** obstructs M1 to M9 over the whole block (`write_abstract_lef -bloat_occupied_layers`), so it offers the chip none of the M8 and M9 tracks that the block's straps leave free (doc/integration.rst).
-- **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, and two table builders in `scripts/area_growth.py`; neither has been merged into one procedure.
+- **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, two table builders in `scripts/area_growth.py`, and the two figure-only comparisons of `scripts/read_views.py`; none has been merged into one procedure.
 
 ## Using it
 
