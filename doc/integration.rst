@@ -748,7 +748,8 @@ With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the s
 Limits and open items
 ---------------------
 
-- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 19.7 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.1, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and hold at the inputs has a derates' share of its own, which the read-back does not measure. Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 19.7 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.1, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and the derates have a share at hold too. At the fast corner they lengthen an input's hold requirement by up to 10.7 ps (hsc_asap7) and 0.059 ns (hsc_sg13g2), and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns; the chip adds these where it times hold against a model (probe on the rebuild of release 1.1; runs, Read-back of the timing models, section The derates' share at hold, which gives every corner). Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **ASAP7 hold margin** inside the block is +4.4 ps at the fast corner (release 1.1 sign-off). A chip that times the block flat, with its own clock tree and the neighbours' coupling, may read hold inside the block a few picoseconds worse than the block alone; that was not measured here, so a flat chip run should check hold inside the block as well as at its ports.
 - **IHP setup margin** is +0.078 ns at the slow corner (release 1.1 sign-off, and the same after the ECO in the release 1.1 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no closing round on either level.
 - **The ASAP7 leakage recovery** swapped 8,246 LVT cells to RVT (release 1.1 flow). The timer's incremental update after a swap back read false misses, which stopped release 1.0's recovery at 4,386 swaps; every swap back is now followed by a full update (runs, Routing hsc_asap7, section The leakage stage's stale timing).

@@ -122,3 +122,58 @@ The planted defect was run once on each level on the same views (``scripts/read_
     read_views hsc_sg13g2 with planted defect liberty_setup: 20 passed, 2 failed
 
 The second failed item on each level is the comparison step's exit status, which the script counts as an item of its own.
+
+The derates' share at hold
+--------------------------
+
+The read-back gives the derates' share for input setup and clock to output. For hold it was not measured until ``scripts/probes/derate_hold_share.tcl``, which times the block from ``final.odb`` with each corner's SPEF view and the ``func`` SDC (port drivers off, as the model was written), once with the SDC's derates and once after ``unset_timing_derate``. It gives two figures a corner:
+
+- the hold requirement of each input port against its registers, (clock latency to the register) + (hold time) - (shortest data delay from the port), which the derates lengthen;
+- the shortest clock to output of each output port, which the derates shorten.
+
+Each figure is the largest move over the ports, positive where the derates make the port harder to meet at the chip. The probe fails where no port is timed both ways; with an empty SDC it printed ``FAIL fast input hold requirement: no port timed with and without the derates`` and exited 1.
+
+It was run on the rebuild of release 1.1 (40a40f4) made for its release bars on 2026-12-27, one session a corner, with two threads. Every port was timed both ways (206 inputs, 181 outputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Input hold requirement, without and with derates
+     - Share, at
+     - Shortest clock to output, without and with derates
+     - Share, at
+   * - hsc_asap7, slow
+     - 102.3 ps, 121.3 ps
+     - 19.0 ps, ``pt_in_valid``
+     - 475.3 ps, 451.6 ps
+     - 23.8 ps, ``scan_out[3]``
+   * - hsc_asap7, typical
+     - 94.0 ps, 107.7 ps
+     - 13.7 ps, ``pt_in_valid``
+     - 334.2 ps, 317.5 ps
+     - 16.7 ps, ``scan_out[3]``
+   * - hsc_asap7, fast
+     - 85.5 ps, 96.2 ps
+     - 10.7 ps, ``pt_in_valid``
+     - 256.4 ps, 243.5 ps
+     - 12.8 ps, ``scan_out[0]``
+   * - hsc_sg13g2, slow
+     - 0.657 ns, 0.796 ns
+     - 0.139 ns, ``s_axis_tdata[31]``
+     - 3.039 ns, 2.887 ns
+     - 0.152 ns, ``pt_out_data[100]``
+   * - hsc_sg13g2, typical
+     - 0.453 ns, 0.540 ns
+     - 0.087 ns, ``s_axis_tdata[31]``
+     - 1.839 ns, 1.747 ns
+     - 0.092 ns, ``pt_out_data[100]``
+   * - hsc_sg13g2, fast
+     - 0.362 ns, 0.421 ns
+     - 0.059 ns, ``s_axis_tvalid``
+     - 1.191 ns, 1.131 ns
+     - 0.060 ns, ``m_axis_tvalid``
+
+Each share is close to 5% of the path's clock latency and data delay together, the SDC's derate on each side. The probe is not part of ``scripts/read_views.sh`` and is not run by ``make signoff``; it is a measurement for the integration notes.
+
+The probe and the read-back's block session share one procedure, ``read_block_session`` in ``scripts/read_views_common.tcl``, which reads the block at one corner and its SDC as the models were written. After that change, ``scripts/read_views.sh`` was run again on both levels of the same rebuild: it printed the same items and figures, line for line, as the run inside that ``make signoff`` (20 of 20 on ``hsc_asap7``, 21 of 21 on ``hsc_sg13g2``), and the planted defect ``liberty_setup`` still failed on ``hsc_asap7`` (``FAIL slow input setup: 206 ports, largest difference +75 ps at s_axis_tvalid``). The probe's figures were also the same before and after the change.

@@ -3,10 +3,7 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # BLOCK AT ONE CORNER
-define_corners $corner
-foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-read_db $::env(DB)
-read_spef -corner $corner $::env(SPEF)
+read_block_session $corner $::env(DB) $::env(SPEF) $::env(SDC) $::env(LEVEL)
 puts "figure SPEF $corner: [file tail $::env(SPEF)], [llength [get_nets *]] nets in the block"
 
 # FUNCTIONAL TIMING
@@ -15,14 +12,6 @@ puts "figure SPEF $corner: [file tail $::env(SPEF)], [llength [get_nets *]] nets
 # variation. The block is timed first as sign-off times it, derates included, which gives the share of on-chip
 # variation that the model leaves to the chip. It is then timed without the derates, as the model was written,
 # and last with the port drivers of the SDC as well, which the model cannot follow.
-source constraints/$::env(LEVEL)_units.sdc
-set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(SDC)
-rename set_driving_cell ""
-rename sdc_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
 write_port_figures $::env(OUT).derated 1
 unset_timing_derate
 write_port_figures $::env(OUT) 1

@@ -35,3 +35,20 @@ proc write_port_figures {file {shortest 0}} {
   }
   close $stream
 }
+
+# The block at one corner from the database and that corner's SPEF, with an SDC read as the timing models were
+# written: set_driving_cell is disabled, and the clocks are propagated. The SDC's derates stay in force.
+proc read_block_session {corner db spef sdc level} {
+  define_corners $corner
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  read_db $db
+  read_spef -corner $corner $spef
+  uplevel #0 [list source constraints/${level}_units.sdc]
+  set ::clock_tree_built 1
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell {args} {}
+  read_sdc $sdc
+  rename ::set_driving_cell ""
+  rename ::sdc_set_driving_cell ::set_driving_cell
+  set_propagated_clock [all_clocks]
+}

@@ -56,7 +56,7 @@ Figures come from release 1.1 (40a40f4) unless a row says otherwise. The README'
 
 Nothing is open against a target, and `signoff/pending` is empty. These are known limits and weaknesses:
 
-- **Timing models carry no on-chip variation.** `write_timing_model` sets the SDC's derates aside, so the chip must add their share where it times a model: up to 19.7 ps of input setup on `hsc_asap7` and 0.164 ns on `hsc_sg13g2` at the slow corner (read-back of release 1.1). The share at hold is not measured. The integration notes say how to time the block at the chip (doc/integration.rst).
+- **Timing models carry no on-chip variation.** `write_timing_model` sets the SDC's derates aside, so the chip must add their share where it times a model: up to 19.7 ps of input setup on `hsc_asap7` and 0.164 ns on `hsc_sg13g2` at the slow corner (read-back of release 1.1). At hold, at the fast corner, they lengthen an input's hold requirement by up to 10.7 ps and 0.059 ns and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns (`scripts/probes/derate_hold_share.tcl` on the rebuild of release 1.1; runs, Read-back of the timing models). The integration notes say how to time the block at the chip (doc/integration.rst).
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
 - **The ECO's chain removal** costs setup in every run (to -0.473 ns from +0.133 ns on IHP in both releases), and the guard repairs it back each time.
 - **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. A later legalization evened them out in both releases, but a different netlist may not be so lucky (runs, Repeatable builds).
