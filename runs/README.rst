@@ -415,3 +415,25 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 694,986
      - Closure of hsc_sg13g2 at its fixed outline, section Release 1.1
+   * - release 1.1, second build: one ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - hsc_asap7
+     - 40a40f4
+     - sign-off, SIGNOFF PASS; own checks 39 of 39; release bars SIGNOFF PASS, 28 passed
+     - +20.4 ps
+     - 0
+     - +4.4 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,816
+     - Repeatable builds, section A second build of release 1.1
+   * - release 1.1, second build: one ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - hsc_sg13g2
+     - 40a40f4
+     - sign-off, SIGNOFF PASS; own checks 41 of 41; release bars SIGNOFF PASS, 29 passed
+     - +0.078 ns
+     - 0
+     - +0.046 ns
+     - none
+     - 0 router markers; DRC clean
+     - 694,986
+     - Repeatable builds, section A second build of release 1.1

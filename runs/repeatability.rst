@@ -155,3 +155,14 @@ Release 1.1 (40a40f4) was built by ``make signoff`` in a clean clone from an emp
      - +0.078 ns, +0.039 ns in both
 
 The leakage stage of release 1.1 gave the same report, swap for swap, as its trial on a copy of release 1.0's ``eco.odb`` at 4 threads (8,246 swaps, 99.918 uW), apart from its run times. On ``hsc_sg13g2`` the mirroring pass chose the other orientation for the same two cells once more, and again a later legalization evened it out by the ECO.
+
+A second build of release 1.1
+-----------------------------
+
+On 2026-12-27 release 1.1 (40a40f4) was built once more, by ``make signoff SIGNOFF_ARGS=--record`` in a clone from an empty build folder, after the earlier build folders were lost with the machine that held them, to run the release bars on it. Without the earlier builds' outputs, the stage outputs could not be compared file for file. What was compared:
+
+- ``runs/signoff.csv``, which the run renewed, equals the committed record of release 1.1 in all 30 rows of both levels (setup and hold slack, power, cell, core and die area, wire length, cell count and the rest);
+- both levels ended ``SIGNOFF PASS`` (27 and 28 checks passed), the own checks passed 39 of 39 and 41 of 41, and make exited 0, in 6,943 s against 9,560 s for the first build of release 1.1;
+- on ``hsc_sg13g2``, ``place.def`` has ``_62812_`` at ``S`` and ``_62814_`` at ``FS``, the first build's pattern in the record above, and after the ECO both stand at ``FS``.
+
+The release bars (``signoff run --release``) ran on this build (runs/excerpts, ``*_release_bars_summary.txt``).

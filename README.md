@@ -11,23 +11,23 @@ The picture is the routed `hsc_asap7` block of release 1.1 (101.7 x 84.8 um core
 - **Release 1.1 is commit 40a40f4, and both levels are signed off.** It was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone from an empty build folder: both levels from synthesis through the ECO, the leakage recovery, the GDS and the hand-off views, then `signoff run` and the project's own checks on each. make exited 0.
   - `hsc_asap7` ended `SIGNOFF PASS`, 27 checks passed and 7 not applicable; its own checks passed 39 of 39.
   - `hsc_sg13g2` ended `SIGNOFF PASS`, 28 passed and 6 not applicable; its own checks passed 41 of 41.
-  - `signoff run --release` on the same build ended REL_A on `hsc_asap7` and REL_S on `hsc_sg13g2` (`runs/excerpts/*_release_bars_summary.txt`).
+  - `signoff run --release` ended `SIGNOFF PASS` on both levels, 28 checks passed on `hsc_asap7` and 29 on `hsc_sg13g2` (`runs/excerpts/*_release_bars_summary.txt`). It ran on a second build of 40a40f4, one `make signoff SIGNOFF_ARGS=--record` from an empty build folder on 2026-12-27 (6,943 s, make exited 0), since the first build's folder was lost when its machine was shut down. That build renewed `runs/signoff.csv` with all 30 figures equal to the first build's, and passed its own checks 39 of 39 and 41 of 41 (runs, Repeatable builds, section A second build of release 1.1).
   - Summaries are in `runs/excerpts/*_release_signoff_summary.txt`, worst paths in `runs/excerpts/*_final_worst_*.txt`, and the own checks in `runs/excerpts/*_own_checks.txt`.
 - **Release 1.0 (70e2e67)** passed sign-off on both levels but not its own checks: the read-back of the IHP views judged the slow timing model 0.164 ns optimistic at `s_axis_tvalid`, over its 0.15 ns tolerance. The cause was the comparison: OpenSTA's `write_timing_model` sets the SDC's derates aside while it writes, by design, and the read-back compared the model with the derated block. Timed without derates, the block reads every model's input setup within 0.009 ns. The read-back now judges the model that way, and reports the derates' share (0.164 ns at most, IHP slow corner) as a figure, which the integration notes give to the chip (runs, Read-back of the timing models).
 - **ASAP7 leakage recovery** swapped 8,246 LVT cells to RVT, against 4,386 in release 1.0. Slow-corner leakage fell from 161.9 to 99.9 uW (-38.3%) and typical from 15.67 to 8.92 uW; the mix is RVT 89.0%, LVT 10.6%, SLVT 0.3%. Release 1.0's stage had stopped early on a false reading of its own timing, which was the timer's incremental update after cells were swapped back. Every swap back is now followed by a full update, and the stage fails if its incremental and full timing differ (runs, Routing hsc_asap7, section The leakage stage's stale timing).
 - **IHP area is met on the fixed outline**: the cells fill 54.8% of the core, against 59.1% in the release run at 3fcb080. Synthesis takes ABC's buffers out (39,543 cells instead of 81,146), and timing-driven placement no longer keeps its repairs, which had added 10,184 buffers. `scripts/area_growth.py` accounts for every cell that each stage adds (runs, Closure of hsc_sg13g2, section Seventh run).
 - **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
-- **Builds repeat.** Release 1.1 equals release 1.0 from synthesis to the ECO on both levels, and to the GDS content on `hsc_sg13g2`. OpenROAD's mirroring pass flipped two IHP cells the other way at placement once more, which a later legalization evened out again (runs, Repeatable builds).
+- **Builds repeat.** Release 1.1 equals release 1.0 from synthesis to the ECO on both levels, and to the GDS content on `hsc_sg13g2`. OpenROAD's mirroring pass flipped two IHP cells the other way at placement once more, which a later legalization evened out again. A second build of release 1.1 gave the same 30 sign-off figures (runs, Repeatable builds).
 - **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit badca34 (1,180 s), whose flow, checks and CI scripts are those of release 1.1. The commits that follow change only records, documents, the pending list and this README.
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit ece4e5f (852 s), whose flow and CI scripts are those of release 1.1. The commits after 40a40f4 change records, documents, the pending list and this README, add `scripts/probes/derate_hold_share.tcl`, and move the read-back's block session into a procedure that the probe shares; `scripts/read_views.sh` gave the same lines on both levels before and after that move (runs, Read-back of the timing models, section The derates' share at hold).
 
-Figures come from release 1.1 (40a40f4) unless a row says otherwise. The README's own commit follows that run and changes only records, documents, the pending list and this README.
+Figures come from release 1.1 (40a40f4) unless a row says otherwise; its two builds gave the same sign-off figures. The README's own commit follows that run; see the CI item above for what the later commits change.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | full sign-off in release 1.1 |
-| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | `signoff run --release` on the same build |
+| Release bars (`--release`) | SIGNOFF PASS | PASS (28 passed) | PASS (29 passed) | `signoff run --release` on the second build of release 1.1 |
 | Project's own checks | all pass | 39 of 39 | 41 of 41 | `scripts/signoff_checks.sh`, run by the same make |
 | Bench runs passing | all | 9 of 9 | 9 of 9 | full sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same, run `workload` |
