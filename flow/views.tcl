@@ -67,14 +67,20 @@ if {$corner in $corners} {
 }
 
 # TIMING MODEL
-# The functional SDC is read with set_driving_cell disabled. write_timing_model would otherwise add the
-# port driver's delay to every arc of the model, the clock ports' included.
+# The functional SDC is read with set_driving_cell and set_load disabled. write_timing_model would otherwise
+# add the port driver's delay to every arc of the model, the clock ports' included. It sets the ports' loads
+# aside while it writes, but the arrival that it takes at each output still carries the SDC's load, which
+# the table's load axis then adds a second time: the outputs read up to 0.105 ns late at the IHP slow corner.
 if {$corner in $corners} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
+  rename set_load sdc_set_load
+  proc set_load {args} {}
   read_mode_sdc constraints/$::env(LEVEL)_func.sdc
   rename set_driving_cell ""
   rename sdc_set_driving_cell set_driving_cell
+  rename set_load ""
+  rename sdc_set_load set_load
   write_timing_model -library_name braintree_hsc_$corner -cell_name braintree_hsc $views/braintree_hsc_$corner.lib
 }
 
