@@ -3,10 +3,11 @@ Braintree-HSC integration
 
 Braintree-HSC is delivered as two flat, logic-only hard blocks with the top module ``braintree_hsc``: ``hsc_asap7`` on ASAP7 with a 1.0 GHz sample clock, and ``hsc_sg13g2`` on IHP SG13G2 with a 166 MHz sample clock. Each block has two asynchronous clocks, ``clk`` and ``ring_clk``, and is signed off in two modes, ``func`` and ``shift``. The ports and their behaviour are given in the interface note (Braintree-HSC interface). This note gives what the chip needs to place, connect, time and test each block.
 
-Two runs give the figures, and each figure names its run:
+Three runs give the figures, and each figure names its run:
 
 - **release 1.1 (40a40f4)**: one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone from an empty build folder. Both levels ended ``SIGNOFF PASS``, the project's own checks passed on both, and make exited 0. Its sign-off reports give the slack, clock, drop and power figures (marked release 1.1 sign-off), the flow reports of the same build give the leakage figures (release 1.1 flow), and the project's own checks in the same run give the scan shift and four-state simulations.
 - **read-back of release 1.1**: ``scripts/read_views.sh LEVEL`` on the views that release 1.1 wrote into ``build/LEVEL/views``, a standalone SDC for each mode among them, run by the same make. Every figure marked read-back is printed by that script on a ``figure`` line, and the pin tables are written by it to ``build/checks/LEVEL/read_views/pin_table.rst``. They are refreshed from its output after each release.
+- **read-back of the corrected models**: the same script on the views that commit 6d906e9 wrote on release 1.1's layout, in a clone at that commit with a copy of release 1.1's second build folder, by ``make signoff SIGNOFF_ARGS=--record``, which found every stage up to the leakage recovery unchanged and wrote the GDS and the views again. 6d906e9 writes the timing models with the SDC's port loads set aside, which release 1.1's models counted twice at the outputs (runs, Read-back of the timing models, section The output arcs: the SDC's load counted twice). The model tables below come from this run; its input figures equal release 1.1's.
 
 Release 1.1 gives the same layout as release 1.0 (70e2e67) on ``hsc_sg13g2``, and on ``hsc_asap7`` up to the leakage recovery, which swapped more cells to RVT in release 1.1 (runs, Repeatable builds).
 
@@ -387,27 +388,29 @@ The last two columns give the derates' share: how much later the block reads wit
      - Run
    * - slow
      - -0.0005 ps
-     - +15.3 ps (``scan_out[5]``)
-     - 50.5 ps
+     - -0.47 ps (``pt_out_data[3]``)
+     - 38.0 ps
      - 19.7 ps (``s_axis_tvalid``)
-     - 13.2 ps (``pt_out_data[28]``)
-     - read-back of release 1.1
+     - 25.7 ps (``pt_out_data[28]``)
+     - read-back of the corrected models
    * - typical
      - -0.0005 ps
-     - +9.5 ps (``scan_out[5]``)
-     - 27.1 ps
+     - -0.47 ps (``pt_out_data[3]``)
+     - 18.7 ps
      - 14.1 ps (``s_axis_tvalid``)
-     - 9.1 ps (``pt_out_data[28]``)
-     - read-back of release 1.1
+     - 17.7 ps (``scan_out[0]``)
+     - read-back of the corrected models
    * - fast
      - -0.0009 ps
-     - +6.6 ps (``scan_out[0]``)
-     - 19.5 ps
+     - -0.46 ps (``pt_out_data[3]``)
+     - 12.5 ps
      - 10.6 ps (``s_axis_tvalid``)
-     - 7.2 ps (``scan_out[3]``)
-     - read-back of release 1.1
+     - 13.8 ps (``scan_out[0]``)
+     - read-back of the corrected models
 
-With the ``BUFx4_ASAP7_75t_R`` driver on the inputs, which the model's scalar constraints cannot follow, the largest differences at the slow corner are +3.9 ps on inputs and +6.8 ps on outputs (read-back of release 1.1).
+Release 1.1's own models read the outputs up to 15.3 ps late at the slow corner, from the double-counted load.
+
+With the ``BUFx4_ASAP7_75t_R`` driver on every input, the clock ports included, the largest differences at the slow corner are +3.9 ps on inputs and -10.5 ps on outputs (``m_axis_tdata[10]``, read-back of the corrected models). On the outputs the model is the earlier: the driver slows the clock's edge into the block's tree, and a model's arc has no axis for the clock pin's slew.
 
 hsc_sg13g2
 ----------
@@ -721,34 +724,34 @@ The SDC values are in ns and pF. The models were compared as on hsc_asap7, and t
      - Run
    * - slow
      - -0.009 ns (``hop_start[0]``)
-     - +0.105 ns (``m_axis_tvalid``)
-     - 0.222 ns
+     - -0.0013 ns (``pt_out_data[56]``)
+     - 0.120 ns
      - 0.164 ns (``s_axis_tvalid``)
-     - 0.058 ns (``pt_out_data[31]``)
-     - read-back of release 1.1
+     - 0.159 ns (``pt_out_data[5]``)
+     - read-back of the corrected models
    * - typical
      - -0.009 ns (``s_axis_tdata[2]``)
-     - +0.067 ns (``m_axis_tvalid``)
-     - 0.151 ns
+     - -0.0011 ns (``pt_out_data[41]``)
+     - 0.085 ns
      - 0.102 ns (``s_axis_tvalid``)
-     - 0.033 ns (``pt_out_data[87]``)
-     - read-back of release 1.1
+     - 0.097 ns (``pt_out_data[5]``)
+     - read-back of the corrected models
    * - fast
      - -0.008 ns (``pt_in_data[30]``)
-     - +0.042 ns (``m_axis_tvalid``)
-     - 0.085 ns
+     - -0.0011 ns (``pt_out_data[27]``)
+     - 0.042 ns
      - 0.068 ns (``s_axis_tvalid``)
-     - 0.021 ns (``pt_out_data[87]``)
-     - read-back of release 1.1
+     - 0.063 ns (``pt_out_data[5]``)
+     - read-back of the corrected models
 
-The output arcs read up to 0.105 ns later than the block at the slow corner, on the safe side. Where in ``write_timing_model`` that comes from was not examined.
+Release 1.1's own models read the outputs up to 0.105 ns late at the slow corner, because ``write_timing_model`` counted the SDC's output load twice (runs, Read-back of the timing models).
 
-With the ``sg13g2_buf_4`` driver on the inputs, the largest differences at the slow corner are +0.068 ns on inputs and +0.049 ns on outputs (read-back of release 1.1).
+With the ``sg13g2_buf_4`` driver on every input, the clock ports included, the largest differences at the slow corner are +0.068 ns on inputs and -0.084 ns on outputs (``pt_out_valid``, read-back of the corrected models), the model the earlier for the reason given on hsc_asap7.
 
 Limits and open items
 ---------------------
 
-- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup: up to 19.7 ps (hsc_asap7) and 0.164 ns (hsc_sg13g2) at the slow corner (read-back of release 1.1, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 19.5 ps (hsc_asap7) and 0.085 ns (hsc_sg13g2) under the model, and the derates have a share at hold too. At the fast corner they lengthen an input's hold requirement by up to 10.7 ps (hsc_asap7) and 0.059 ns (hsc_sg13g2), and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns; the chip adds these where it times hold against a model (probe on the rebuild of release 1.1; runs, Read-back of the timing models, section The derates' share at hold, which gives every corner). Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
+- **Timing models carry no on-chip variation and one delay per arc.** ``write_timing_model`` sets the SDC's derates aside, so the models are the block at each corner without them. The chip's own ``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs as it reaches any cell, but not their setup and hold constraints. Where the chip times a model, it must add the derates' share to the block's input setup and clock to output: up to 19.7 ps and 25.7 ps (hsc_asap7) and 0.164 ns and 0.159 ns (hsc_sg13g2) at the slow corner (read-back of the corrected models, tables above), for example by meeting the port budgets of the mode's SDC, under which the block was signed off with its derates. Each output arc holds the longest path, so a hold check at the chip sees no shorter one. At the fast corner the shortest clock-to-output path is 12.5 ps (hsc_asap7) and 0.042 ns (hsc_sg13g2) under the model, and the derates have a share at hold too. At the fast corner they lengthen an input's hold requirement by up to 10.7 ps (hsc_asap7) and 0.059 ns (hsc_sg13g2), and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns; the chip adds these where it times hold against a model (probe on the rebuild of release 1.1; runs, Read-back of the timing models, section The derates' share at hold, which gives every corner). The models' arcs assume an ideal clock edge at the block's clock pins; with the SDC's port driver on them the block's outputs come up to 10.5 ps (hsc_asap7) and 0.084 ns (hsc_sg13g2) later than the model at the slow corner. Release 1.1's own views (40a40f4) have output arcs late by up to 15.3 ps and 0.105 ns, which covered part of these shares; the views of 6d906e9 and later do not. Hold at the block's ports and any path with less margin than these figures should be timed at the chip with the netlist, the SPEF and the mode's SDC, which reproduce the sign-off setup slack in OpenSTA.
 - **ASAP7 hold margin** inside the block is +4.4 ps at the fast corner (release 1.1 sign-off). A chip that times the block flat, with its own clock tree and the neighbours' coupling, may read hold inside the block a few picoseconds worse than the block alone; that was not measured here, so a flat chip run should check hold inside the block as well as at its ports.
 - **IHP setup margin** is +0.078 ns at the slow corner (release 1.1 sign-off, and the same after the ECO in the release 1.1 flow). A change to the netlist or the flow gives a new layout and a new figure, so each release brings its own.
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no closing round on either level.

@@ -437,3 +437,25 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 0 router markers; DRC clean
      - 694,986
      - Repeatable builds, section A second build of release 1.1
+   * - corrected timing models: ``make signoff`` at 6d906e9 on a copy of release 1.1's second build folder, which remade only the GDS, its picture and the views
+     - hsc_asap7
+     - 6d906e9
+     - views and sign-off, SIGNOFF PASS; own checks 39 of 39; clock to output of the models within 0.47 ps of the block
+     - +20.4 ps
+     - 0
+     - +4.4 ps
+     - none
+     - 0 router markers; DRC clean
+     - 4,816
+     - Read-back of the timing models, section The output arcs: the SDC's load counted twice
+   * - corrected timing models: ``make signoff`` at 6d906e9 on a copy of release 1.1's second build folder, which remade only the GDS, its picture and the views
+     - hsc_sg13g2
+     - 6d906e9
+     - views and sign-off, SIGNOFF PASS; own checks 41 of 41; clock to output of the models within 0.0013 ns of the block
+     - +0.078 ns
+     - 0
+     - +0.046 ns
+     - none
+     - 0 router markers; DRC clean
+     - 694,986
+     - Read-back of the timing models, section The output arcs: the SDC's load counted twice

@@ -177,3 +177,83 @@ It was run on the rebuild of release 1.1 (40a40f4) made for its release bars on 
 Each share is close to 5% of the path's clock latency and data delay together, the SDC's derate on each side. The probe is not part of ``scripts/read_views.sh`` and is not run by ``make signoff``; it is a measurement for the integration notes.
 
 The probe and the read-back's block session share one procedure, ``read_block_session`` in ``scripts/read_views_common.tcl``, which reads the block at one corner and its SDC as the models were written. After that change, ``scripts/read_views.sh`` was run again on both levels of the same rebuild: it printed the same items and figures, line for line, as the run inside that ``make signoff`` (20 of 20 on ``hsc_asap7``, 21 of 21 on ``hsc_sg13g2``), and the planted defect ``liberty_setup`` still failed on ``hsc_asap7`` (``FAIL slow input setup: 206 ports, largest difference +75 ps at s_axis_tvalid``). The probe's figures were also the same before and after the change.
+
+The output arcs: the SDC's load counted twice
+---------------------------------------------
+
+Every read-back until release 1.1 found the models' clock-to-output arcs later than the block, on every level and corner, and most at the slow IHP corner (``pass slow clock to output: 181 ports, largest difference +0.1051 ns at m_axis_tvalid (model 3.184, block 3.079)``). Being on the safe side, the cause had not been examined.
+
+Diagnosis
+~~~~~~~~~
+
+``m_axis_tvalid`` leaves the block through an ``sg13g2_buf_1`` whose net has 0.0012 pF of wire, and the ``func`` SDC puts 0.020 pF on every output. The slow model's table for the port's rising arc, on release 1.1's second build, reads::
+
+    index_1("0.00100,  0.02340,  0.03900,  0.06480,  0.10800,  0.18000,  0.30000");
+    values("3.07750,3.19520,3.26278,3.37328,3.56090,3.87328,4.39378");
+
+At no load the model gives 3.0775 ns, which is the block's own arrival with the SDC's 0.020 pF on the port (3.0785 ns). OpenSTA's ``write_timing_model`` sets the ports' loads aside while it writes (``MakeTimingModel::saveSdc``, which calls ``Sdc::movePortExtCaps``), and then builds each output table as the arrival at the port plus the driver's delay at each load of the axis less its delay at the port's own load (``makeGateModelTable``). The arrival that it takes still carried the SDC's load: a probe session that set the port's load from 0.020 to 0 pF on the same database and SPEF read the same arrival, 3.0785 ns, with the same 0.0212 pF on the driver. The load thus entered the table twice, once in the arrival and once on the axis.
+
+A probe session that wrote the slow model as ``flow/views.tcl`` does, on the same database and SPEF view, gave a file equal byte for byte to the release's view. With ``set_load`` disabled while the SDC was read, the same table fell by 0.105 ns::
+
+    values("2.97222,3.08992,3.15751,3.26801,3.45562,3.76801,4.28850");
+
+Fix
+~~~
+
+Commit 6d906e9: ``flow/views.tcl`` reads the ``func`` SDC for the timing models with ``set_load`` disabled, as it already did with ``set_driving_cell``. Nothing else in the views changes, and no stage before the views reads the file.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The views of 6d906e9 were written on release 1.1's layout: a copy of the second build's folder, in a clone at 6d906e9, where ``make signoff`` found every stage up to the leakage recovery unchanged by content and wrote the GDS, its picture and the views again. The GDS and picture rules go by file dates, so the clone's newer scripts remade them; the GDS equals the second build's in content (KLayout ``LayoutDiff``), its bytes differing in 870 places on ``hsc_asap7`` and 402 on ``hsc_sg13g2``. The same make then ran ``signoff run`` on both levels, which ended ``SIGNOFF PASS`` (27 and 28 checks passed) and left ``runs/signoff.csv`` unchanged, and the project's own checks, which passed 39 of 39 and 41 of 41; make exited 0. Its ``scripts/read_views.sh`` passed 20 of 20 items on ``hsc_asap7`` and 21 of 21 on ``hsc_sg13g2`` (``excerpts/*_corrected_models_readback.txt``). Only the output lines changed; every input figure was the same. Differences are model less block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Clock to output, before
+     - Clock to output, after
+     - Shortest path under the model, before and after
+     - Derates' share, clock to output, before and after
+     - Clock to output with the port driver, before and after
+   * - hsc_asap7, slow
+     - +15.3 ps (``scan_out[5]``)
+     - -0.47 ps (``pt_out_data[3]``)
+     - 50.5 ps, 38.0 ps
+     - 13.2 ps, 25.7 ps
+     - +6.8 ps, -10.5 ps
+   * - hsc_asap7, typical
+     - +9.5 ps
+     - -0.47 ps
+     - 27.1 ps, 18.7 ps
+     - 9.1 ps, 17.7 ps
+     - +5.2 ps, -5.3 ps
+   * - hsc_asap7, fast
+     - +6.6 ps
+     - -0.46 ps
+     - 19.5 ps, 12.5 ps
+     - 7.2 ps, 13.8 ps
+     - +4.8 ps, -2.8 ps
+   * - hsc_sg13g2, slow
+     - +0.105 ns (``m_axis_tvalid``)
+     - -0.0013 ns (``pt_out_data[56]``)
+     - 0.222 ns, 0.120 ns
+     - 0.058 ns, 0.159 ns
+     - +0.049 ns, -0.084 ns
+   * - hsc_sg13g2, typical
+     - +0.067 ns
+     - -0.0011 ns
+     - 0.151 ns, 0.085 ns
+     - 0.033 ns, 0.097 ns
+     - +0.040 ns, -0.044 ns
+   * - hsc_sg13g2, fast
+     - +0.042 ns
+     - -0.0011 ns
+     - 0.085 ns, 0.042 ns
+     - 0.021 ns, 0.063 ns
+     - +0.034 ns, -0.017 ns
+
+The models now read the block's clock to output within 1.3 ps at every corner. Two figures that the double count had hidden come out:
+
+- The derates' share at the outputs is as large as at the inputs, 25.7 ps and 0.159 ns at the slow corner, about 5% of the path.
+- With the SDC's port driver on the clock port, the block reads later than the model, by up to 10.5 ps (``hsc_asap7``) and 0.084 ns (``hsc_sg13g2``) at the slow corner. The driver slows the clock's edge into the block's tree, and a model's arc has no axis for the clock pin's slew. The chip must allow for it where it times a model with a clock slower than an ideal edge at the block's pin.

@@ -19,8 +19,9 @@ The picture is the routed `hsc_asap7` block of release 1.1 (101.7 x 84.8 um core
 - **IHP setup has margin**: +0.078 ns after the ECO, from a route stage at +0.122 ns (run A, without the next two fixes, reached -0.500 ns there). The repairs before routing scale the slow corner's placement estimates by 1.25 to match extraction, every IHP `repair_design` holds slews to half the cells' limit, and each gated clock group hangs its registers at one depth (the generator loop gates spread 0.14 ns instead of 0.30 ns).
 - **Builds repeat.** Release 1.1 equals release 1.0 from synthesis to the ECO on both levels, and to the GDS content on `hsc_sg13g2`. OpenROAD's mirroring pass flipped two IHP cells the other way at placement once more, which a later legalization evened out again. A second build of release 1.1 gave the same 30 sign-off figures (runs, Repeatable builds).
 - **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
+- **Timing models corrected after release 1.1.** Release 1.1's models read the clock-to-output arcs up to 0.105 ns late (IHP slow corner; 15.3 ps on ASAP7), because OpenSTA's `write_timing_model` counted the SDC's output load twice. Commit 6d906e9 writes them with the SDC's loads set aside, and they now read the block's outputs within 1.3 ps at every corner. The correction also shows what the late arcs had covered: the derates' share at the outputs (25.7 ps and 0.159 ns) and the effect of a slow clock edge at the block's clock pin (up to 10.5 ps and 0.084 ns), which the integration notes give to the chip. On release 1.1's layout, a copy of its second build folder in a clone at 6d906e9, `make signoff SIGNOFF_ARGS=--record` redid only the GDS, its picture and the views, and ended `SIGNOFF PASS` on both levels (27 and 28 checks passed) with the same 30 sign-off figures, the own checks passing 39 of 39 and 41 of 41, and make exiting 0 (`runs/excerpts/*_corrected_models_readback.txt`). The GDS equals release 1.1's in content. No build of 6d906e9 from an empty folder and no `--release` run on it were made, so release 1.1 (40a40f4) stays the signed-off release, and the views of 6d906e9 or later are the ones to hand off (runs, Read-back of the timing models, section The output arcs: the SDC's load counted twice).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit ece4e5f (852 s), whose flow and CI scripts are those of release 1.1. The commits after 40a40f4 change records, documents, the pending list and this README, add `scripts/probes/derate_hold_share.tcl`, and move the read-back's block session into a procedure that the probe shares; `scripts/read_views.sh` gave the same lines on both levels before and after that move (runs, Read-back of the timing models, section The derates' share at hold).
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit ece4e5f (852 s), whose flow and CI scripts are those of release 1.1. The commits after 40a40f4 change records, documents, the pending list and this README, correct the timing models in `flow/views.tcl` (6d906e9, above), add `scripts/probes/derate_hold_share.tcl`, and move the read-back's block session into a procedure that the probe shares; `scripts/read_views.sh` gave the same lines on both levels before and after that move (runs, Read-back of the timing models, section The derates' share at hold).
 
 Figures come from release 1.1 (40a40f4) unless a row says otherwise; its two builds gave the same sign-off figures. The README's own commit follows that run; see the CI item above for what the later commits change.
 
@@ -56,12 +57,13 @@ Figures come from release 1.1 (40a40f4) unless a row says otherwise; its two bui
 
 Nothing is open against a target, and `signoff/pending` is empty. These are known limits and weaknesses:
 
-- **Timing models carry no on-chip variation.** `write_timing_model` sets the SDC's derates aside, so the chip must add their share where it times a model: up to 19.7 ps of input setup on `hsc_asap7` and 0.164 ns on `hsc_sg13g2` at the slow corner (read-back of release 1.1). At hold, at the fast corner, they lengthen an input's hold requirement by up to 10.7 ps and 0.059 ns and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns (`scripts/probes/derate_hold_share.tcl` on the rebuild of release 1.1; runs, Read-back of the timing models). The integration notes say how to time the block at the chip (doc/integration.rst).
+- **Timing models carry no on-chip variation and no clock-slew axis.** `write_timing_model` sets the SDC's derates aside, so the chip must add their share where it times a model: up to 19.7 ps of input setup and 25.7 ps of clock to output on `hsc_asap7`, and 0.164 ns and 0.159 ns on `hsc_sg13g2`, at the slow corner (read-back of the corrected models). A clock pin driven by the SDC's port driver rather than an ideal edge makes the outputs up to 10.5 ps and 0.084 ns later than the models. At hold, at the fast corner, they lengthen an input's hold requirement by up to 10.7 ps and 0.059 ns and shorten the shortest clock to output by up to 12.8 ps and 0.060 ns (`scripts/probes/derate_hold_share.tcl` on the rebuild of release 1.1; runs, Read-back of the timing models). The integration notes say how to time the block at the chip (doc/integration.rst).
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 (`grt::GlobalRouter::getPinGridPositions` called from `rsz::Resizer::makeBufferedNetGroute`, the trace of OpenROAD issue 8188). A resize-only round took a trial layout from -0.109 to +0.124 ns. Releases 1.0 and 1.1 needed no round on either level, and `scripts/probes/round_crash.tcl` still repeats the crash.
 - **The ECO's chain removal** costs setup in every run (to -0.473 ns from +0.133 ns on IHP in both releases), and the guard repairs it back each time.
 - **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build. A later legalization evened them out in both releases, but a different netlist may not be so lucky (runs, Repeatable builds).
 - **The leakage stage's timer** goes stale after a swap back, inside OpenROAD; where exactly was not traced. The stage works round it with a full update and stops if its incremental and full timing disagree.
 - **The ASAP7 abstract** obstructs M1 to M9 over the whole block (`write_abstract_lef -bloat_occupied_layers`), so it offers the chip none of the M8 and M9 tracks that the block's straps leave free (doc/integration.rst).
+- **The GDS and picture rules go by file dates**, unlike the stages before them, which go by content. A build folder reused in a fresh clone remakes them; the GDS that results equals the old one in content.
 - **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, two table builders in `scripts/area_growth.py`, and the two figure-only comparisons of `scripts/read_views.py`; none has been merged into one procedure.
 
 ## Using it
