@@ -21,7 +21,7 @@ The picture is the routed `hsc_asap7` block of release 1.1 (101.7 x 84.8 um core
 - **Hand-off views and integration notes.** `make views` writes a standalone SDC for each mode beside the GDS, abstract LEF, netlists, SPEF, timing models and the Vt mix, and `scripts/read_views.sh` reads each back. The chip integration notes are doc/integration.rst.
 - **Timing models corrected after release 1.1.** Release 1.1's models read the clock-to-output arcs up to 0.105 ns late (IHP slow corner; 15.3 ps on ASAP7), because OpenSTA's `write_timing_model` counted the SDC's output load twice. Commit 6d906e9 writes them with the SDC's loads set aside, and they now read the block's outputs within 1.3 ps at every corner. The correction also shows what the late arcs had covered: the derates' share at the outputs (25.7 ps and 0.159 ns) and the effect of a slow clock edge at the block's clock pin (up to 10.5 ps and 0.084 ns), which the integration notes give to the chip. On release 1.1's layout, a copy of its second build folder in a clone at 6d906e9, `make signoff SIGNOFF_ARGS=--record` redid only the GDS, its picture and the views, and ended `SIGNOFF PASS` on both levels (27 and 28 checks passed) with the same 30 sign-off figures, the own checks passing 39 of 39 and 41 of 41, and make exiting 0 (`runs/excerpts/*_corrected_models_readback.txt`). The GDS equals release 1.1's in content. No build of 6d906e9 from an empty folder and no `--release` run on it were made, so release 1.1 (40a40f4) stays the signed-off release, and the views of 6d906e9 or later are the ones to hand off (runs, Read-back of the timing models, section The output arcs: the SDC's load counted twice).
 - The RTL is frozen at commit 035ebc9 (specification, RTL freeze).
-- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit ece4e5f (852 s), whose flow and CI scripts are those of release 1.1. The commits after 40a40f4 change records, documents, the pending list and this README, correct the timing models in `flow/views.tcl` (6d906e9, above), add `scripts/probes/derate_hold_share.tcl`, and move the read-back's block session into a procedure that the probe shares; `scripts/read_views.sh` gave the same lines on both levels before and after that move (runs, Read-back of the timing models, section The derates' share at hold).
+- **CI** (`.ci/run`, which runs `make ci`) passed 6 of 6 in a clean clone with an empty HOME at commit 94538de (792 s), and before that at ece4e5f (852 s). The README's own commit, which follows 94538de, changes only this line. The commits after 40a40f4 change records, documents, the pending list and this README, correct the timing models in `flow/views.tcl` (6d906e9, above), add `scripts/probes/derate_hold_share.tcl`, and move the read-back's block session into a procedure that the probe shares; `scripts/read_views.sh` gave the same lines on both levels before and after that move (runs, Read-back of the timing models, section The derates' share at hold).
 
 Figures come from release 1.1 (40a40f4) unless a row says otherwise; its two builds gave the same sign-off figures. The README's own commit follows that run; see the CI item above for what the later commits change.
 
