@@ -6,6 +6,7 @@ check_name=ir_share
 source scripts/check_common.sh
 
 # The specification sizes the ASAP7 grid for a chip's bumps 50 um apart and gives the block half of the 2%.
+limit_pct=2.0
 share_pct=1.0
 if [ $kit != asap7 ]; then
     echo "n/a  drop at 50 um bumps: the specification sizes only the hsc_asap7 grid for a chip's bumps"
@@ -38,20 +39,30 @@ if ! awk -v mw="$power_mw" 'BEGIN { exit !(mw > 0) }'; then
 fi
 
 # PHASE SWEEP
-# One session for each net, side by side.
+# Sign-off's solver leaves out the M9 resistance between two node rows of every strap, so the sweep runs
+# on the project's own network of the same shapes and resistances (grid_drop.py). One session each net.
 for net in VDD VSS; do
-    start_tool $work/$net.log env DB="$db" POWER_MW=$power_mw POWER_FILE=$work/power.txt NETS=$net OUT=$work/$net \
-        openroad -no_init -exit scripts/bump_feed.tcl &
+    (run_tool "grid dump of $net" $work/$net.dump.log env DB="$db" NET=$net OUT=$work/$net.grid \
+        openroad -no_init -exit scripts/grid_dump.tcl &&
+     run_tool "bump sweep of $net" $work/$net.log python3 scripts/grid_drop.py $work/$net.grid $work/power.txt --every) > $work/$net.items &
 done
 wait
 for net in VDD VSS; do
-    tool_ended "bump sweep of $net" $work/$net.log || continue
-    read -r x y millivolts percent scaled < <(sed -n "s/^worst phase \(\S*\) \(\S*\) $net \(\S*\) mV \(\S*\)% scaled \(\S*\)%$/\1 \2 \3 \4 \5/p" $work/$net.log)
-    if [ -z "${scaled:-}" ]; then
-        item FAIL "drop at 50 um bumps, $net: no worst phase in $work/$net.log"
+    cat $work/$net.items
+    grep -q . $work/$net.items && { failed=$((failed + 1)); continue; }
+    read -r x y millivolts percent < <(sed -n "s/^worst phase \(\S*\) \(\S*\) $net \(\S*\) mV \(\S*\)%$/\1 \2 \3 \4/p" $work/$net.log)
+    every=$(sed -n "s/^every strap $net \(.*\)$/\1/p" $work/$net.log)
+    if [ -z "${percent:-}" ] || [ -z "$every" ]; then
+        item FAIL "drop at 50 um bumps, $net: no worst phase or every-strap line in $work/$net.log"
         continue
     fi
-    echo "figure drop at 50 um bumps, $net: $millivolts mV, $percent% at $power_mw mW, worst phase ($x, $y) um; $scaled% at 1.6 W/mm2"
+    echo "figure drop at 50 um bumps, $net: $millivolts mV, $percent% at $power_mw mW, worst phase ($x, $y) um"
+    echo "figure drop with every M9 strap fed, $net: $every"
+    if awk -v p=$percent -v limit=$limit_pct 'BEGIN { exit !(p <= limit) }'; then
+        item pass "drop at 50 um bumps, $net: $percent% within the limit of $limit_pct%"
+    else
+        item FAIL "drop at 50 um bumps, $net: $percent% over the limit of $limit_pct%"
+    fi
     if awk -v p=$percent -v limit=$share_pct 'BEGIN { exit !(p <= limit) }'; then
         item pass "drop at 50 um bumps, $net: $percent% within the block's share of $share_pct%"
     else
@@ -65,6 +76,6 @@ for net in VDD VSS; do
     else
         item FAIL "sign-off's $config does not feed $net at the worst phase, which is: $found"
     fi
-    scaled=""
+    percent=""
 done
 finish
