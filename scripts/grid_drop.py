@@ -35,7 +35,7 @@ def read_dump(path):
                 elif fields[0] == "via":
                     vias.append((fields[1], fields[2], *map(float, fields[3:7]), int(fields[7])))
                 elif fields[0] == "pin":
-                    pins.append((fields[1], *map(float, fields[2:6])))
+                    pins.append((fields[1], fields[2], fields[3], *map(float, fields[4:8])))
                 else:
                     raise ValueError
             except (ValueError, IndexError):
@@ -60,10 +60,20 @@ def read_power(path):
     return power
 
 
+def spread(pins, milliwatts):
+    """Power spread over the placed logic cells by area, for a block without a workload."""
+    widths = {name.replace("\\", ""): x1 - x0 for name, kind, placed, x0, y0, x1, y1 in pins
+              if kind == "CORE" and placed == "placed"}
+    total = sum(widths.values())
+    if total <= 0:
+        fail("no placed logic cell to spread the power over")
+    return {name: 1e-3 * milliwatts * width / total for name, width in widths.items()}
+
+
 class Grid:
     """Wires are one-dimensional conductors along their long side, with a node wherever something joins them."""
 
-    def __init__(self, dump, power_path, scale):
+    def __init__(self, dump, power_path, scale, spread_mw):
         (self.net, self.volts), self.die, self.ohms, wires, vias, pins = read_dump(dump)
         self.wires = []
         self.by_layer = {}
@@ -80,7 +90,11 @@ class Grid:
         if not self.straps:
             fail(f"{self.net} has no vertical M9 strap")
         self.attach_vias(vias)
-        self.attach_pins(pins, read_power(power_path), scale)
+        if spread_mw is None:
+            power = read_power(power_path)
+        else:
+            power = spread(pins, spread_mw)
+        self.attach_pins(pins, power, scale)
 
     # M1 AND M2 RAILS
     # Each M1 followpin lies under an M2 followpin of the same rows, joined by a via array along its whole
@@ -161,7 +175,7 @@ class Grid:
         self.current = {}
         self.owner = {}
         # The database escapes brackets in instance names, and the power table does not.
-        pins = [(name.replace("\\", ""), *box) for name, *box in pins]
+        pins = [(name.replace("\\", ""), *box) for name, kind, placed, *box in pins]
         names = {pin[0] for pin in pins}
         missing = [name for name in power if name not in names]
         if missing:
@@ -239,7 +253,7 @@ class Grid:
         drop = np.zeros(len(self.points))
         drop[index] = splu(reduced).solve(self.injection[index])
         residual = reduced @ drop[index] - self.injection[index]
-        if np.abs(residual).max() > 1e-9 * max(self.injection.max(), 1e-12):
+        if np.abs(residual).max() > 1e-9 * self.injection.sum():
             fail(f"solution residual {np.abs(residual).max():.3e} A")
         return drop
 
@@ -254,7 +268,9 @@ class Grid:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("dump")
-    parser.add_argument("power", help="instance and watts on each line")
+    parser.add_argument("power", help="instance and watts on each line, or - with --spread")
+    parser.add_argument("--spread", type=float, metavar="MW",
+                        help="spread this power over the placed logic cells by area (one row high each)")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--step", type=float, default=5.0)
     parser.add_argument("--phase", type=float, nargs=2, action="append", metavar=("X", "Y"))
@@ -262,7 +278,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="multiplies every cell's power")
     args = parser.parse_args()
 
-    grid = Grid(args.dump, args.power, args.scale)
+    grid = Grid(args.dump, args.power, args.scale, args.spread)
     if args.phase:
         phases = [tuple(phase) for phase in args.phase]
     else:

@@ -51,7 +51,8 @@ set pins 0
 foreach iterm [$net getITerms] {
   set box [$iterm getBBox]
   set inst [$iterm getInst]
-  puts $stream "pin [$inst getName] [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
+  set placed [expr {[$inst isPlaced] ? "placed" : "unplaced"}]
+  puts $stream "pin [$inst getName] [[$inst getMaster] getType] $placed [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
   incr pins
 }
 close $stream
