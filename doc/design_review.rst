@@ -106,8 +106,8 @@ The ASAP7 grid changed after the first detailed route (narrow via stacks, M9 str
    * - GR-1
      - The drop table's row for M9 between bumps assumes a bump on every M9 strap. With one bump every 51.3 um in each direction, most straps are fed sideways through the 0.12 um M8 straps, and a mesh model drops 10 to 42 mV (1.5 to 6%) by bump size.
      - high
-     - Closed as a miss. M9 is widened to 1.56 um and M8 fills every gap between rails, the widest that the stacks' M8 pads allow (specification, Power grid). Fed at one M9 point a net in each 50 um cell at the worst phase, the block drops 1.51% on the placed block (4.7% with the old grid), over its share of 1%. Sign-off now feeds the block at those points, and the miss is listed as pending.
-     - sign-off ``ir`` at the 50 um feed points, and ``scripts/ir_share.sh``
+     - Closed as a miss. M9 is widened to 1.56 um and M8 fills every gap between rails, the widest that the stacks' M8 pads allow (specification, Power grid). Fed at one M9 point a net in each 50 um cell at the worst phase, the routed block of release 1.2 drops 1.51% at the workload's power (5.1% with the old grid on the placed block), within the 2% limit but over its share of 1%. Sign-off feeds the block at those points, and the miss is listed as pending. Sign-off's solver leaves out part of every M9 strap at this feed, so the project's own solver gives the figure.
+     - ``scripts/ir_share.sh`` (own solver), and sign-off ``ir`` at the 50 um feed points
    * - GR-2
      - The flow's drop estimate (6.2%) is far above the table's block rows (0.12% at 1.6 W/mm2), more than the tool's default activity explains.
      - high

@@ -252,10 +252,10 @@ The straps are sized from the drop budget. A chip's bumps stand 50 um apart, so 
      - 0.35
      - 0.05%
    * - the whole grid, fed at one M9 point a net in each 50 um cell at the worst phase, on the workload
-     - 10.6
+     - 10.5
      - 1.51%
 
-The first three rows are worked by hand. The last row is the worst net (``VDD``; ``VSS`` 1.09%) on the placed block of e2c1a07 with the new grid and 7.62 mW spread by cell area (``scripts/bump_feed.tcl``). It is over the block's share of 1%, so the block leaves the chip less than half of the 2% limit. No grid that keeps the M2 to M9 stacks, and with them the signal layers, meets the share, and the miss is listed as pending. The M8 straps stand 0.055 um from the stacks' M8 pads and 0.15 um from each other, which breaks the kit's M8.S.6 and M8.S.8 along the whole field, classes that stock ASAP7 blocks break as well. The grid of release 1.1 (M9 0.4 um, M8 0.12 um at a 10.26 um pitch) dropped 4.7% at the same feed on the placed block. The via stacks from M2 to M9 are held to two cut columns, so that their pads on M3 to M7 are 0.14 um wide. At the full width of the first plan's 0.8 um straps each stack laid a 0.7 um pad on M3 every 0.54 um, which closed 14% of the M3 tracks in columns and left the router with shorts there (runs, Routing hsc_asap7). Narrow stacks have more resistance, so the M9 straps stand at half the first plan's pitch to feed the rails from twice as many stacks. On IHP, TopMetal1 and Metal5 straps are 2.2 um wide at a 37.8 um pitch, over Metal1 followpins 0.44 um wide. A rail at the placed block's activity (0.24 W/mm2 at 1.2 V) carries about 1.5 uA per um over 3.1 ohm per um and drops 0.8 mV between straps. The drop analysis of the placed block reads 2.3% at its worst point, under the 3% limit.
+The first three rows are worked by hand. The last row is the worst net (``VSS``; ``VDD`` 1.43%) on the routed block of release 1.2 at the workload's 7.65 mW, solved by the project's own network of the grid's shapes (``scripts/grid_drop.py``), since sign-off's solver leaves out the M9 resistance across one node row of every strap (runs, Ring faults and the ASAP7 grid at a chip's bumps). It is within the 2% limit but over the block's share of 1%, so the block leaves the chip less than half of the limit. No grid that keeps the M2 to M9 stacks, and with them the signal layers, meets the share, and the miss is listed as pending. The M8 straps stand 0.055 um from the stacks' M8 pads and 0.15 um from each other, which breaks the kit's M8.S.6 and M8.S.8 along the whole field, classes that stock ASAP7 blocks break as well. The grid of release 1.1 (M9 0.4 um, M8 0.12 um at a 10.26 um pitch) dropped 5.1% at the same feed on the placed block with the power spread by area. The via stacks from M2 to M9 are held to two cut columns, so that their pads on M3 to M7 are 0.14 um wide. At the full width of the first plan's 0.8 um straps each stack laid a 0.7 um pad on M3 every 0.54 um, which closed 14% of the M3 tracks in columns and left the router with shorts there (runs, Routing hsc_asap7). Narrow stacks have more resistance, so the M9 straps stand at half the first plan's pitch to feed the rails from twice as many stacks. On IHP, TopMetal1 and Metal5 straps are 2.2 um wide at a 37.8 um pitch, over Metal1 followpins 0.44 um wide. A rail at the placed block's activity (0.24 W/mm2 at 1.2 V) carries about 1.5 uA per um over 3.1 ohm per um and drops 0.8 mV between straps. The drop analysis of the placed block reads 2.3% at its worst point, under the 3% limit.
 
 
 Clock tree

@@ -481,3 +481,14 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 1 router marker after the ECO (short on M3 against a ``VDD`` stack), 0 after the markers stage
      - -
      - Ring faults and the ASAP7 grid at a chip's bumps, section Release 1.2
+   * - release 1.2 build: the markers stage (4dd16b7) onward, then ``make signoff-level SIGNOFF_ARGS=--record`` and ``scripts/signoff_checks.sh``
+     - hsc_asap7
+     - 4af4c73
+     - sign-off, SIGNOFF OPEN (``ir`` open on a ``tool:`` row); own checks 43 of 45 (drop share missed on both nets); release bars failed on ``ir``
+     - +20.0 ps
+     - 0
+     - +5.3 ps
+     - none
+     - 0 router markers; DRC clean (stock rule classes only)
+     - 4,859 (cells)
+     - Ring faults and the ASAP7 grid at a chip's bumps, sections Release 1.2 and The drop solver's gap

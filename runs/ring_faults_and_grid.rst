@@ -31,37 +31,31 @@ The ASAP7 grid at a chip's bumps
 
 The specification's drop table gave "M9 between bumps 50 um apart" 0.5%, which holds only if a bump feeds every M9 strap. With bumps 50 um apart a net is fed on about one M9 strap in ten, and the rest are fed sideways over M8 and M9. Sign-off fed every M9 pin, so its 0.33% of release 1.1 could not show this.
 
-The grid was studied on the placed block of e2c1a07 with OpenROAD's ``psm``, at sign-off's resistances (the kit's ``setRC.tcl``; M8 and M9 take M7's 0.401 ohm a square, as sign-off's own table does), with 7.62 mW spread over the cells by area. The phase of a 50 um array of feed points was swept in 5 um steps, and the worst phase of each net is the figure (``scripts/bump_feed.tcl``).
+The grid was studied on the placed block of e2c1a07 at sign-off's resistances (the kit's ``setRC.tcl``; M8 and M9 take M7's 0.401 ohm a square, as sign-off's own table does), with 7.62 mW spread over the cells by area. The phase of a 50 um array of feed points was swept in 5 um steps, and the worst phase of each net is the figure. The study first ran on OpenROAD's ``psm`` (``scripts/bump_feed.tcl``), the solver that sign-off uses, and was run again on the project's own solver once ``psm`` was found to leave out part of every M9 strap (section The drop solver's gap below). The own solver's figures decide.
 
 .. list-table::
    :header-rows: 1
 
    * - Grid (M9 width; M8 width at pitch), um
-     - VDD, 7.62 mW
-     - VSS, 7.62 mW
-     - VDD at 1.6 W/mm2
+     - ``psm``, VDD and VSS
+     - own solver, VDD and VSS
    * - 0.4; 0.12 at 10.26 (release 1.1)
-     - 4.67%
-     - 4.77%
-     - 8.45%
+     - 4.67%, 4.77%
+     - 5.11%, 5.23%
    * - 1.56; 0.12 at 10.26
-     - 3.13%
-     - 3.24%
-     - 5.67%
+     - 3.13%, 3.24%
+     - 3.10%, 3.12%
    * - 0.4; 0.12 at 1.62
-     - 2.88%
-     - 2.92%
-     - 5.22%
+     - 2.88%, 2.92%
+     - 2.94%, 3.01%
    * - 1.56; 0.12 at 1.62
-     - 1.39%
-     - 1.37%
-     - 2.52%
+     - 1.39%, 1.37%
+     - 1.56%, 1.61%
    * - 1.56; 0.12 at 0.54 (release 1.2)
-     - 1.51%
-     - 1.09%
-     - 2.74%
+     - 1.51%, 1.09%
+     - 0.94%, 0.96%
 
-Every strap fed, each grid reads 0.06%. The M9 width is bound by the 1.0 um spacing of wide M9 at 2.565 um between the nets' centres, and M8 by the stacks' M8 pads on every rail, which leave 0.15 um between two rails. M8 straps centred on their own net's rails were refused by ``pdngen`` (PDN-0179). No grid that keeps the M2 to M9 stacks and the M9 positions, and so the signal layers as they are, meets the block's share of 1%. The widest grid was taken, since it brings the drop at a 50 um feed under the 2% limit. On the VDD net the solver read 0.60% at a feed 0.1 um lower than the worst phase, which we could not explain; sign-off uses the same solver.
+Every strap fed, each grid reads 0.06% on either solver. The M9 width is bound by the 1.0 um spacing of wide M9 at 2.565 um between the nets' centres, and M8 by the stacks' M8 pads on every rail, which leave 0.15 um between two rails. M8 straps centred on their own net's rails were refused by ``pdngen`` (PDN-0179). The widest grid was taken. With the power spread by area it meets the block's share of 1% on the own solver, but the workload's power gathers in the clock tree, and on the routed block at the workload the same grid reads 1.43% and 1.51% (section Release 1.2). No grid that keeps the M2 to M9 stacks and the M9 positions, and so the signal layers as they are, has more metal to give.
 
 On the placed block, sign-off's ``drc`` and ``grid`` checks found the same rule classes with both grids, all among the classes of a stock ASAP7 block, and nothing on M9, V8 or V9. The denser M8 breaks two of those classes far more often. Each M8 strap passes 0.055 um from the stacks' 0.188 um pads, and neighbouring straps run 0.15 um apart over the whole core. The kit's deck over the whole die of the placed block:
 
@@ -100,11 +94,48 @@ Both levels were built at 875b252 in a clean clone from an empty build folder, b
       markers: 1 left by the ECO
       markers: wires of 53 signal nets removed: _06786_ _01242_ net1761 _05199_ _01234_ _05280_ _01107_ _06452_ _01115_ _06453_
 
-  Its router read 704, 193, 177 and 0 markers after iterations 0 to 3, at 10 to 18 minutes an iteration, and the stage ended with no marker after 3,550 s, at +84.6 ps setup and +5.3 ps hold in the flow's extraction (``markers_summary.txt``). The leakage recovery then swapped 8,530 LVT cells to RVT, with slow-corner leakage from 166.8 to 102.8 uW, and left +20.0 ps setup and +5.3 ps hold (``runs/excerpts/hsc_asap7_release_1_2_leakage.txt``). The GDS and views followed. Sign-off of ``hsc_asap7`` (``make signoff-level SIGNOFF_ARGS=--record``) had passed ``lock``, ``design``, ``size``, ``structure``, ``equiv``, ``placement``, ``crossings``, ``lvs``, ``parasitics``, ``electrical``, ``slack`` (30 of 30 items) and ``corners`` when this record was written, and the rest of it was running. The own checks had not run.
+  Its router read 704, 193, 177 and 0 markers after iterations 0 to 3, at 10 to 18 minutes an iteration, and the stage ended with no marker after 3,550 s, at +84.6 ps setup and +5.3 ps hold in the flow's extraction (``markers_summary.txt``). The leakage recovery then swapped 8,530 LVT cells to RVT, with slow-corner leakage from 166.8 to 102.8 uW, and left +20.0 ps setup and +5.3 ps hold (``runs/excerpts/hsc_asap7_release_1_2_leakage.txt``). The GDS and views followed. Sign-off of ``hsc_asap7`` (``make signoff-level SIGNOFF_ARGS=--record``) failed only ``ir``, on ``VDD`` at the bump feed (next section). At 4af4c73, with that item listed as a ``tool:`` row and the ``VSS`` points moved to the worst phase, it ended ``SIGNOFF OPEN``, 26 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_1_2_signoff_summary.txt``): setup +20.0 ps at SS, hold +5.3 ps at FF, shift +4.25 ns, port registers within 14.0 ps of the clock's mean, clock-pin slew 18.3 ps, power 7.648 mW on the workload, DRC clean apart from 25,280 markers in 15 rule classes that stock blocks break too (the kit's deck on 36 of the die's 99 windows), and LVS, routing and equivalence clean. The own checks (``scripts/signoff_checks.sh`` at 2602a8d) passed 43 of 45 items and failed the block's share of the drop on both nets (``excerpts/hsc_asap7_release_1_2_own_checks.txt``). ``signoff run --release`` on the same build counts the open item as failed.
+
+The drop solver's gap
+---------------------
+
+Sign-off's ``ir`` on the release 1.2 ``hsc_asap7`` failed on ``VDD`` at the bump feed and passed on ``VSS`` (1.246%)::
+
+    FAIL  ir           1 of 2 items passed, 2246 s
+            fail drop/VDD: 2.1564 % (at most 2), 15.1 mV at clkbuf_leaf_51_clk_regs (101.412, 11.07)
+
+Its map of the cells' voltages steps across one row of the die. In the cells between x 60 and 65 um the drop is 11.8 mV at y 44.01 um and 2.5 mV at y 44.55 um, with the feed points at y 45.0 (``excerpts/hsc_asap7_release_1_2_ir_gap.txt``). The solver's resistor list (``ir/VDD.current.csv``) shows why. On every ``VDD`` strap the M9 resistors come up to the node row at y 44.145 from below and start again at the row at 44.55, and the one M9 resistor that spans that row runs from (6.318, 86.805) to (6.432, 44.145), 42.7 um long. The database holds each strap as one box from y 2.151 to 86.949 um. The cells below the row are therefore fed around it, through the stacks, the rails and the M8 straps. ``VSS`` has the same gap between its rows at 44.955 and 45.495. With the feed points 0.1 um lower, the feed square covers both rows and ``psm`` reads 1.100% instead of 2.156%, which also explains the 0.60% at a feed 0.1 um off that the grid study had found on the placed block.
+
+The project's own solver stands in for sign-off's here. ``scripts/grid_dump.tcl`` writes the net's wires, its vias with their numbers of cuts, and every cell's supply pin. ``scripts/grid_drop.py`` makes each wire a line along its long side, with a node wherever a via, a pin or a feed point meets it, takes each M1 followpin and the M2 followpin over it as one line with both conductances, gives each via the cut resistance over its cuts, and solves the network with SciPy's sparse LU at sign-off's layer and cut resistances. ``scripts/ir_share.sh`` now sweeps the phases with it. On the routed block at the workload's 7.648 mW (``power/instances.tsv`` of sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - ``psm``
+     - own solver
+   * - every M9 strap, VDD
+     - 0.298%
+     - 0.351%
+   * - sign-off's points at y 45.0, VDD
+     - 2.156%
+     - 1.434%
+   * - the same 0.1 um lower, VDD
+     - 1.100%
+     - 1.434%
+   * - four points at y 20 and 70, VDD
+     - 1.10%
+     - 0.978%
+   * - points at y 45.0, VSS
+     - 1.18%
+     - 1.507%
+
+Where ``psm``'s network is whole, with every strap fed or with the feed across the gap, the own solver reads 18% to 30% more drop than ``psm``, and it reads the same drop on both sides of the row. Its worst phase is (10, 45) for both nets, 1.434% on ``VDD`` and 1.507% on ``VSS``, within the 2% limit and over the block's share of 1%. The ``VSS`` points of the sign-off configuration moved from y 40 to y 45 to match (4af4c73). With the planted fault ``power_x4`` the own check read 5.738% and 6.027% and failed both drop items on both nets.
+
+Sign-off's ``drop/VDD`` item stays failed. ``signoff/pending`` lists it with a reason that starts with ``tool:``, and the own solver's figure stands in for it.
 
 Not run
 -------
 
-- The grid study spread the power by cell area. ``scripts/ir_share.sh``, which takes the workload's power by instance from sign-off, has not run on a routed release 1.2 block of ``hsc_asap7``. It ran once on the placed block of e2c1a07 (the old grid) with a power file made for the test at 1 mW and four phases, where it printed its figures, passed the drop items (0.586% and 0.975% at 1.0 mW) and failed the item that compares its worst phase with the sign-off configuration's points, as it should on that grid. With the planted fault ``power_x4`` on the same inputs the drop items failed (2.343% and 3.901%).
-- The M8 marker counts above come from the placed block, and the kit's deck has not been run on the routed release 1.2 GDS of ``hsc_asap7``.
-- Sign-off's ``ir`` at the 50 um feed points has not run on ``hsc_asap7``, so the drop figures at that feed are the placed block's.
+- The M8 marker counts of the grid study come from the placed block. Sign-off's ``drc`` passed on the routed GDS, on 36 of the die's 99 windows, and the kit's deck was not run over the whole routed die.
+- No third solver was run against the own solver. It was compared with ``psm`` only where ``psm``'s network is whole, and it models each wire as a line, so the spread of current across a strap's width near a feed point is left out.

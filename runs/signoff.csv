@@ -1,19 +1,19 @@
 name,figure,value
 hsc_asap7,bench_latency_cycles,6
 hsc_asap7,bench_samples_per_clock,1
-hsc_asap7,cell_area_um2,4778.81
+hsc_asap7,cell_area_um2,4858.77
 hsc_asap7,core_area_um2,8625.18
 hsc_asap7,die_area_um2,9449.59
-hsc_asap7,excepted_endpoints,5052
+hsc_asap7,excepted_endpoints,5130
 hsc_asap7,exceptions,18
-hsc_asap7,hold_slack_ns,0.004405
+hsc_asap7,hold_slack_ns,0.005341
 hsc_asap7,max_delays_ns,11
 hsc_asap7,period_ns,1
-hsc_asap7,power_mw,7.62144
-hsc_asap7,setup_slack_ns,0.020371
-hsc_asap7,synth_cells,31195
-hsc_asap7,timed_endpoints,15116
-hsc_asap7,wire_length_um,175313
+hsc_asap7,power_mw,7.64791
+hsc_asap7,setup_slack_ns,0.020007
+hsc_asap7,synth_cells,31387
+hsc_asap7,timed_endpoints,15172
+hsc_asap7,wire_length_um,183705
 hsc_sg13g2,bench_latency_cycles,6
 hsc_sg13g2,bench_samples_per_clock,1
 hsc_sg13g2,cell_area_um2,695280

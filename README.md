@@ -4,53 +4,58 @@ Braintree-HSC is a fast-hop amplitude and phase settling corrector. After each s
 
 ![hsc_asap7 routed](runs/pictures/hsc_asap7_routed.png)
 
-The picture is the routed `hsc_asap7` block of release 1.2 (101.7 x 84.8 um core), which is built but not yet signed off, M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of release 1.2 is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
+The picture is the routed `hsc_asap7` block of release 1.2 (101.7 x 84.8 um core), which ends `SIGNOFF OPEN` on its drop item (see Status), M5 in red and M4 in green. The pass-through bus runs north to south on M5 through the middle half. The routed `hsc_sg13g2` of release 1.2 is in `runs/pictures/hsc_sg13g2_routed.png` (Metal4 red, Metal3 green).
 
 ## Status
 
-- **Release 1.2 is under way at this commit, and only `hsc_sg13g2` is signed off in it so far, with its release bars.** Release 1.2 mends two faults of the ring interface and widens the `hsc_asap7` grid for a chip's bumps 50 um apart (runs, Ring faults and the ASAP7 grid at a chip's bumps).
+- **Release 1.2 is built on both levels. `hsc_sg13g2` is signed off with its release bars. `hsc_asap7` ends `SIGNOFF OPEN`, so it is not signed off, because sign-off's drop solver cannot judge its grid at a chip's bump feed.** Release 1.2 mends two faults of the ring interface and widens the `hsc_asap7` grid for a chip's bumps 50 um apart (runs, Ring faults and the ASAP7 grid at a chip's bumps).
   - A bad READ (wrong length, reserved bit, space 3 or term out of range) left the older data in the read buffer, and the next FETCH returned it. Every taken READ now empties the buffer.
   - A status READ cleared the sample-domain flags and counts (`rejected`, `rejected_count`, `sample_reset`) when the word was captured, and a ring reset before the FETCH lost them. The sample side now returns them in the next status word unless the word was fetched.
-  - The bench runs `read_buffer` and `status_keep` fail on the RTL before the fix (e2c1a07) and pass after it (38318ff). `signoff run --only lock,design,bench,coverage,mutants` passed on both levels at 875b252: 15 of 15 bench items, lines 100% and branches 98.7%, mutants 100%.
-- **`hsc_sg13g2` of release 1.2 ended `SIGNOFF PASS`**, 28 checks passed and 6 not applicable. It was built at 875b252 by `make gds` and `make views` from an empty build folder, then judged by `make signoff-level SIGNOFF_ARGS=--record`, which renewed its rows of `runs/signoff.csv`. Setup +0.134 ns and hold +0.045 ns at the worst corners, power 34.7 mW on the workload, drop 0.078%. Its own checks (`scripts/signoff_checks.sh`) passed 41 of 41, and `signoff run --release` on the same build ended `SIGNOFF PASS` with 29 checks passed (`runs/excerpts/hsc_sg13g2_release_1_2_*.txt`).
-- **`hsc_asap7` of release 1.2 is not signed off.** It was built at 875b252 from the same empty folder. Placement read +119.6 ps, global route +49.0 ps and the ECO +84.5 ps setup and +5.8 ps hold, but the ECO kept one router marker through its three repair rounds, a short on M3 between the net `_06786_` and a `VDD` via stack. The markers stage (4dd16b7) removed the wires of that net and of 52 nets around it and routed them again. Its router went from 704 markers after its first iteration to 193, 177 and then 0 after its fourth, and the stage ended with no marker at +84.6 ps setup and +5.3 ps hold in the flow's extraction (3,550 s). The leakage recovery then swapped 8,530 LVT cells to RVT (slow-corner leakage 166.8 to 102.8 uW, typical 16.2 to 9.2 uW; RVT 88.1%, LVT 11.6%, SLVT 0.3% of the cells) and left +20.0 ps setup and +5.3 ps hold in the flow's extraction, and the GDS and views were written (`runs/excerpts/hsc_asap7_release_1_2_leakage.txt`). `make signoff-level SIGNOFF_ARGS=--record` on that build had passed `lock`, `design`, `size`, `structure`, `equiv`, `placement`, `crossings` (the tag bits among the qualified crossings), `lvs`, `parasitics`, `electrical`, `slack` (30 of 30 items) and `corners` when this README was written, and its other checks, the drop at the 50 um feed points among them, were still running. Its own checks and release bars had not run, so `hsc_asap7` is not signed off at release 1.2. Its figures below are release 1.1's, of the RTL before the ring fix and the grid before the change.
-- **The `hsc_asap7` grid misses its share of the drop at a chip's bumps.** Fed at one M9 point a net in each 50 um cell at the worst phase, the widened grid drops 1.51% on the placed block (`scripts/bump_feed.tcl`, power spread by cell area at 7.62 mW), over the block's share of 1% of the 2% limit. The grid of release 1.1 dropped 4.7% there. `signoff/pending` lists the miss. The denser M8 also breaks the kit's M8.S.6 and M8.S.8 spacing rules far more often than before (12,090 and whole-field markers against 663 and 1,326 on the placed block), both classes that sign-off counts among a stock ASAP7 block's.
+  - The bench runs `read_buffer` and `status_keep` fail on the RTL before the fix (e2c1a07) and pass after it (38318ff). Both levels' sign-off runs below passed `bench` (15 of 15), `coverage` (lines 100%, branches 98.7%) and `mutants` (100%).
+- **`hsc_sg13g2` of release 1.2 ended `SIGNOFF PASS`**, 28 checks passed and 6 not applicable. It was built at 875b252 by `make gds` and `make views` from an empty build folder, then judged by `make signoff-level SIGNOFF_ARGS=--record`. Setup +0.134 ns and hold +0.045 ns at the worst corners, power 34.7 mW on the workload, drop 0.078%. Its own checks (`scripts/signoff_checks.sh`) passed 41 of 41, and `signoff run --release` on the same build ended `SIGNOFF PASS` with 29 checks passed (`runs/excerpts/hsc_sg13g2_release_1_2_*.txt`).
+- **`hsc_asap7` of release 1.2 ended `SIGNOFF OPEN`**, 26 checks passed, `ir` open and 7 not applicable (`runs/excerpts/hsc_asap7_release_1_2_signoff_summary.txt`). It was built from the same empty folder, up to the ECO at 875b252 and from the markers stage on at 4dd16b7, and judged by `make signoff-level SIGNOFF_ARGS=--record` at 4af4c73, which renewed its rows of `runs/signoff.csv`. Setup +20.0 ps and hold +5.3 ps at the worst corners, power 7.648 mW on the workload, and DRC, LVS, routing, equivalence, crossings and timing in every mode and corner passed.
+  - The ECO kept one router marker, a short on M3 against a `VDD` via stack, and the markers stage (4dd16b7) rerouted that net with the 52 nets around it and ended with none. The leakage recovery swapped 8,530 LVT cells to RVT (slow-corner leakage 166.8 to 102.8 uW).
+  - Sign-off feeds each net at one M9 point in each 50 um cell, at the worst phase, and read 2.156% on `VDD` against the 2% limit. Its solver leaves out the M9 resistance between two node rows of every `VDD` strap, though each strap is one continuous shape, so the grid below that row is fed only around it. The same feed 0.1 um lower, across the gap, reads 1.100%. `signoff/pending` lists the item as a `tool:` row.
+  - The project's own solver (`scripts/grid_drop.py`, run by `scripts/ir_share.sh`) solves the same shapes at sign-off's resistances and stands in. At the worst phase it reads 1.434% on `VDD` and 1.507% on `VSS`, within the 2% limit (runs, Ring faults and the ASAP7 grid at a chip's bumps, section The drop solver's gap).
+  - `signoff run --release` counts the open item as failed, so the release bars of `hsc_asap7` do not pass at release 1.2.
+- **The `hsc_asap7` grid misses its share of the drop at a chip's bumps.** At that feed the block takes 1.51% of the 2% limit (own solver, workload power), over its share of 1%, so a chip with bumps 50 um apart has 0.49% left for its own grid. `signoff/pending` lists the miss. The grid of release 1.1 dropped 5.1% there. The denser M8 breaks the kit's M8.S.6 and M8.S.8 spacing rules far more often than release 1.1's grid, both classes that sign-off counts among a stock ASAP7 block's.
 - **Release 1.1 (40a40f4)** is the last release signed off on both levels, with release bars (`signoff run --release`) on both. Its records stay in `runs/` and `runs/excerpts/`.
-- **CI** (`.ci/run`, which runs `make ci`): `make ci` in a clean clone of 179b960 with an empty HOME passed 5 of 6 checks at once, and the sixth, the model tests, failed only because this machine lacked pytest; with `python3-pytest` installed, as `.ci/run` installs it, they passed 21 of 21. It ran with THREADS=2 beside the layout runs (bench 2,212 s). The commits after 179b960 change documents, records and excerpts only.
+- **CI** (`.ci/run`, which runs `make ci`): see the last line of this section for the run at this release.
 
-Figures come from release 1.2 where the row says so, and otherwise from release 1.1 (40a40f4).
+Figures come from release 1.2 unless the row says otherwise. The `hsc_asap7` figures are from its sign-off at 4af4c73 and its own checks at 2602a8d on the release 1.2 build.
 
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not run at release 1.2 (release 1.1: PASS) | PASS | release 1.2 at 875b252 |
-| Release bars (`--release`) | SIGNOFF PASS | not run at release 1.2 (release 1.1: PASS) | PASS (29 passed) | `signoff run --release` on the release 1.2 build |
-| Project's own checks | all pass | not run at release 1.2 (release 1.1: 39 of 39) | 41 of 41 | `scripts/signoff_checks.sh` on the release 1.2 build |
-| Bench runs passing | all | 11 of 11 | 11 of 11 | release 1.2 bench, 875b252 |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 26 passed, `ir` open (`tool:` row) | PASS | release 1.2 sign-off |
+| Release bars (`--release`) | SIGNOFF PASS | FAIL on `ir` only (see Status) | PASS (29 passed) | `signoff run --release` on the release 1.2 build |
+| Project's own checks | all pass | 43 of 45 (the two drop-share items fail, pending) | 41 of 41 | `scripts/signoff_checks.sh` on the release 1.2 build |
+| Bench runs passing | all | 15 of 15 items | 15 of 15 items | release 1.2 sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same |
 | Latency | at most 8 clocks | 6 | 6 | same |
 | Line and branch coverage | 90% | 100%, 98.7% | 100%, 98.7% | same |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | 100%, 100% | same |
-| Setup slack, func, slow corner | at least 0 | +20.4 ps (1.1) | +0.134 ns | IHP: release 1.2 sign-off |
-| Hold slack, worst corner | at least 0 | +4.4 ps, FF (1.1) | +0.045 ns (fast) | same |
-| Setup and hold, mode shift | at least 0 | +4.26 ns, +4.4 ps (1.1) | +16.38 ns, +0.045 ns | same |
-| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 9.4 ps (1.1) | 0.098 ns | same |
-| Utilization after routing | 53% to 58% | 55.4% (1.1) | 54.8% | same |
-| Die area (goal) | 9,450 / 1,317,000 um2 | 9,449.6 um2 | 1,316,996.8 um2 | same |
-| Static IR drop, sign-off's feed | 2% / 3% | 0.33% (1.1, every M9 pin fed) | 0.078% | same |
-| Drop at a chip's bumps, one M9 point a net per 50 um cell | the block's share, 1% | 1.51% on the placed block (estimate) | - | `scripts/bump_feed.tcl`, placed block of e2c1a07 with the new grid |
-| Power on the workload | reported | 7.62 mW (1.1) | 34.7 mW | same |
-| DRC, LVS | clean | clean (1.1; stock rule classes only) | clean | same |
-| Router markers | 0 | 1 after the ECO at 875b252, 0 after the markers stage | 0 | release 1.2 flow |
-| Synthesized cells, placed cells | bound 90,000 / 60,000 | 31,195, 34,809 (1.1) | 39,471, 47,318 | same |
+| Setup slack, func, slow corner | at least 0 | +20.0 ps | +0.134 ns | same |
+| Hold slack, worst corner | at least 0 | +5.3 ps (FF) | +0.045 ns (fast) | same |
+| Setup and hold, mode shift | at least 0 | +4.25 ns, +5.3 ps | +16.38 ns, +0.045 ns | same |
+| Port registers from the clock's mean, func | 50 ps / 0.3 ns | 14.0 ps | 0.098 ns | same |
+| Utilization after routing | 53% to 58% | 56.3% | 54.8% | own checks |
+| Die area (goal) | 9,450 / 1,317,000 um2 | 9,449.6 um2 | 1,316,996.8 um2 | release 1.2 sign-off |
+| Static IR drop, sign-off | 2% / 3% | 2.156% on `VDD` at the 50 um bump feed, the solver's gap (`tool:` row) | 0.078% (every pin fed) | same |
+| Static IR drop at the 50 um bump feed, own solver | 2% | 1.434% `VDD`, 1.507% `VSS` | - | `scripts/ir_share.sh` |
+| The block's share of the drop at that feed | 1% | 1.51% (miss, pending) | - | same |
+| Power on the workload | reported | 7.648 mW | 34.7 mW | release 1.2 sign-off |
+| DRC, LVS | clean | clean (stock rule classes only) | clean | same |
+| Router markers | 0 | 0 | 0 | same |
+| Synthesized cells | bound 90,000 | 31,387 | 39,471 | same |
 
 ## Open items
 
-`signoff/pending` lists the drop of `hsc_asap7` at a chip's bumps. These are also open:
+`signoff/pending` lists two rows: sign-off's drop item of `hsc_asap7`, which its solver cannot judge (`tool:`), and the block's share of the drop at a chip's bumps, which the grid misses. These are also open:
 
-- **Release 1.2 of `hsc_asap7`** needs its sign-off (`make signoff-level SIGNOFF_ARGS=--record`), own checks and release bars on the GDS and views that the build of 875b252 and 4dd16b7 wrote.
-- **Release bars of release 1.2** (`signoff run --release`) have not run on `hsc_asap7`.
-- **The `hsc_asap7` grid's M8** breaks M8.S.6 and M8.S.8 far more often than release 1.1's (see Status). Sign-off counts both among a stock block's classes. A grid that meets the drop share and keeps M8 legal needs its stacks rebuilt, which changes the signal layers.
-- **Timing models carry no on-chip variation and no clock-slew axis**, as in release 1.1. The chip must add the derates' share where it times a model (doc/integration.rst gives release 1.1's figures).
+- **Release bars of `hsc_asap7`** do not pass at release 1.2 while the `tool:` row stands.
+- **The `hsc_asap7` grid's M8** breaks M8.S.6 and M8.S.8 far more often than release 1.1's. Sign-off counts both among a stock block's classes. A grid that meets the drop share and keeps M8 legal needs its stacks rebuilt, which changes the signal layers.
+- **The own drop solver** models each wire as a line along its long side, so it leaves out the spread of current across a strap's width near a feed point, and it takes each M1 rail and the M2 rail over it as one wire. Where sign-off's solver is whole, the own solver reads 18% to 30% more drop. No other solver was run against it.
+- **Timing models carry no on-chip variation and no clock-slew axis**. The chip must add the derates' share where it times a model (doc/integration.rst gives the figures).
 - **IHP closing rounds resize only**, because every IHP round that buffered stopped with signal 11 in OpenROAD's resizer (the trace of OpenROAD issue 8188). No release needed a round on either level.
 - **The ECO's chain removal** costs setup in every run, and the guard repairs it back each time (release 1.2 on IHP: +0.095 ns before, +0.039 ns after removal, +0.134 ns after the guard).
 - **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build (runs, Repeatable builds).
@@ -58,10 +63,12 @@ Figures come from release 1.2 where the row says so, and otherwise from release 
 - **The ASAP7 abstract** obstructs M1 to M9 over the whole block (`write_abstract_lef -bloat_occupied_layers`).
 - **The GDS and picture rules go by file dates**, unlike the stages before them, which go by content.
 - **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, two table builders in `scripts/area_growth.py`, and the two figure-only comparisons of `scripts/read_views.py`.
+- **IHP's sign-off drop** still feeds every TopMetal1 pin, since the specification sizes only the ASAP7 grid for bumps.
+- **Ring-domain status fields** (`not_taken`, `bad_frame`, `not_taken_count`) of a status word that is never fetched are not returned. A ring reset clears them by design, and otherwise only a READ sent without first fetching that word loses them.
 
 ## Using it
 
-Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and the ASAP7 and IHP SG13G2 platforms under `$FLOW_HOME/platforms` and `$PDK_ROOT`.
+Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, NumPy and SciPy (SciPy for `scripts/grid_drop.py` only, `pip install scipy`), and the ASAP7 and IHP SG13G2 platforms under `$FLOW_HOME/platforms` and `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
@@ -72,7 +79,7 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 | `make signoff` | both levels to GDS and views, then the full `signoff run` and `scripts/signoff_checks.sh` on each (hours); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make early LEVEL=...` | early sign-off on the placed database |
 | `make check-floorplan LEVEL=...` | outline, utilization, pin sides, layers, scan flip-flops and chains |
-| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew, the read-back of every view (`scripts/read_views.sh`), and on ASAP7 the drop at a chip's bumps at every phase of the array (`scripts/ir_share.sh`, which reads sign-off's power by instance) |
+| `scripts/signoff_checks.sh LEVEL` | the project's own checks: scan shift simulation, four-state reset simulation in Icarus, utilization and Vt mix, clock trees, TopMetal2 on IHP, clock-path slew, the read-back of every view (`scripts/read_views.sh`), and on ASAP7 the drop at a chip's bumps at every phase of the array (`scripts/ir_share.sh`, which reads sign-off's power by instance and solves the grid with `scripts/grid_drop.py`) |
 | `scripts/planted_faults.sh LEVEL` | plants a defect for each own check and expects that check to fail on it |
 | `python3 scripts/area_growth.py build/LEVEL` | the cells and area that each stage adds, by reason |
 | `python3 scripts/signoff_summary.py build/signoff/LEVEL/report.json` | one line per sign-off check, as in the excerpts under `runs/excerpts/` |
