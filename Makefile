@@ -151,17 +151,24 @@ $(BUILD)/final.odb: $(BUILD)/leakage.stamp
 $(BUILD)/eco.def: $(BUILD)/eco.odb
 $(BUILD)/final.def: $(BUILD)/final.odb
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk
+$(BUILD)/gds.stamp: $(BUILD)/final.odb $(BUILD)/final.def FORCE
+	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.def flow/gds.py flow/$(LEVEL).mk,klayout -v)
+$(BUILD)/final_image.stamp: $(BUILD)/final.odb $(BUILD)/final.def FORCE
+	$(call stamp,$@,$(BUILD)/final.def flow/image.py flow/$(LEVEL).mk,klayout -v)
+$(BUILD)/place_image.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$@,$(BUILD)/place.def flow/image.py flow/$(LEVEL).mk,klayout -v)
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(call run,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd tech=$(STREAM_TECH) -rd layer_map="$(STREAM_MAP)" -rd gds_files="$(STREAM_GDS)" \
 	  -rd top=braintree_hsc -rd out=$(BUILD)/final.tmp.gds)
 	@mv $(BUILD)/final.tmp.gds $@
 
-$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/image.py
+$(BUILD)/final.png: $(BUILD)/final_image.stamp
 	$(call run,final_image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def \
 	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(ROUTE_IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
+$(BUILD)/place.png: $(BUILD)/place_image.stamp
 	$(call run,image,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def \
 	  -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" -rd png=$@ -rd width=900 -rd height=760)
 

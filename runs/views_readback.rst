@@ -205,7 +205,7 @@ Commit 6d906e9: ``flow/views.tcl`` reads the ``func`` SDC for the timing models 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-The views of 6d906e9 were written on release 1.1's layout: a copy of the second build's folder, in a clone at 6d906e9, where ``make signoff`` found every stage up to the leakage recovery unchanged by content and wrote the GDS, its picture and the views again. The GDS and picture rules go by file dates, so the clone's newer scripts remade them; the GDS equals the second build's in content (KLayout ``LayoutDiff``), its bytes differing in 870 places on ``hsc_asap7`` and 402 on ``hsc_sg13g2``. The same make then ran ``signoff run`` on both levels, which ended ``SIGNOFF PASS`` (27 and 28 checks passed) and left ``runs/signoff.csv`` unchanged, and the project's own checks, which passed 39 of 39 and 41 of 41; make exited 0. Its ``scripts/read_views.sh`` passed 20 of 20 items on ``hsc_asap7`` and 21 of 21 on ``hsc_sg13g2`` (``excerpts/*_corrected_models_readback.txt``). Only the output lines changed; every input figure was the same. Differences are model less block.
+The views of 6d906e9 were written on release 1.1's layout: a copy of the second build's folder, in a clone at 6d906e9, where ``make signoff`` found every stage up to the leakage recovery unchanged by content and wrote the GDS, its picture and the views again. The GDS and picture rules went by file dates at that commit, so the clone's newer scripts remade them; the GDS equals the second build's in content (KLayout ``LayoutDiff``), its bytes differing in 870 places on ``hsc_asap7`` and 402 on ``hsc_sg13g2``. The same make then ran ``signoff run`` on both levels, which ended ``SIGNOFF PASS`` (27 and 28 checks passed) and left ``runs/signoff.csv`` unchanged, and the project's own checks, which passed 39 of 39 and 41 of 41; make exited 0. Its ``scripts/read_views.sh`` passed 20 of 20 items on ``hsc_asap7`` and 21 of 21 on ``hsc_sg13g2`` (``excerpts/*_corrected_models_readback.txt``). Only the output lines changed; every input figure was the same. Differences are model less block.
 
 .. list-table::
    :header-rows: 1

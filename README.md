@@ -61,7 +61,6 @@ Figures come from release 1.2 unless the row says otherwise. The `hsc_asap7` fig
 - **OpenROAD's mirroring pass** flips the same two IHP cells either way from build to build (runs, Repeatable builds).
 - **The leakage stage's timer** goes stale after a swap back, inside OpenROAD; the stage works round it with a full update.
 - **The ASAP7 abstract** obstructs M1 to M9 over the whole block (`write_abstract_lef -bloat_occupied_layers`).
-- **The GDS and picture rules go by file dates**, unlike the stages before them, which go by content.
 - **Repeated code.** `duplicates` pairs the leaf-buffer code of the tree stage with the fanout split beside it in `flow/clock_fanout.tcl`, two table builders in `scripts/area_growth.py`, and the two figure-only comparisons of `scripts/read_views.py`.
 - **IHP's sign-off drop** still feeds every TopMetal1 pin, since the specification sizes only the ASAP7 grid for bumps.
 - **Ring-domain status fields** (`not_taken`, `bad_frame`, `not_taken_count`) of a status word that is never fetched are not returned. A ring reset clears them by design, and otherwise only a READ sent without first fetching that word loses them.
