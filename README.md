@@ -84,6 +84,8 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 | `python3 scripts/signoff_summary.py build/signoff/LEVEL/report.json` | one line per sign-off check, as in the excerpts under `runs/excerpts/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
+`scripts/bump_feed.tcl`, the bump-feed sweep on OpenROAD's `psm`, the solver that sign-off uses, is run by no check since the own solver took over (4af4c73). It stays in the tree for the grid study and runs as it stands at 2602a8d (runs, Ring faults and the ASAP7 grid at a chip's bumps).
+
 Stages rerun when the content of their inputs changes. Each level pins its thread count, because the router's result depends on it: 8 on hsc_asap7 and 4 on hsc_sg13g2.
 
 ## Layout
