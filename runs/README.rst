@@ -484,7 +484,7 @@ One row per run that reached a stage and decided something. Timing is at the slo
    * - release 1.2 build: the markers stage (4dd16b7) onward, then ``make signoff-level SIGNOFF_ARGS=--record`` and ``scripts/signoff_checks.sh``
      - hsc_asap7
      - 4af4c73
-     - sign-off, SIGNOFF OPEN (``ir`` open on a ``tool:`` row); own checks 43 of 45 (drop share missed on both nets); release bars failed on ``ir``
+     - sign-off, SIGNOFF OPEN (``ir`` open on a ``tool:`` row); own checks 43 of 45 (drop share missed on both nets); release bars 27 passed, failed on ``ir`` only
      - +20.0 ps
      - 0
      - +5.3 ps

@@ -94,7 +94,7 @@ Both levels were built at 875b252 in a clean clone from an empty build folder, b
       markers: 1 left by the ECO
       markers: wires of 53 signal nets removed: _06786_ _01242_ net1761 _05199_ _01234_ _05280_ _01107_ _06452_ _01115_ _06453_
 
-  Its router read 704, 193, 177 and 0 markers after iterations 0 to 3, at 10 to 18 minutes an iteration, and the stage ended with no marker after 3,550 s, at +84.6 ps setup and +5.3 ps hold in the flow's extraction (``markers_summary.txt``). The leakage recovery then swapped 8,530 LVT cells to RVT, with slow-corner leakage from 166.8 to 102.8 uW, and left +20.0 ps setup and +5.3 ps hold (``runs/excerpts/hsc_asap7_release_1_2_leakage.txt``). The GDS and views followed. Sign-off of ``hsc_asap7`` (``make signoff-level SIGNOFF_ARGS=--record``) failed only ``ir``, on ``VDD`` at the bump feed (next section). At 4af4c73, with that item listed as a ``tool:`` row and the ``VSS`` points moved to the worst phase, it ended ``SIGNOFF OPEN``, 26 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_1_2_signoff_summary.txt``): setup +20.0 ps at SS, hold +5.3 ps at FF, shift +4.25 ns, port registers within 14.0 ps of the clock's mean, clock-pin slew 18.3 ps, power 7.648 mW on the workload, DRC clean apart from 25,280 markers in 15 rule classes that stock blocks break too (the kit's deck on 36 of the die's 99 windows), and LVS, routing and equivalence clean. The own checks (``scripts/signoff_checks.sh`` at 2602a8d) passed 43 of 45 items and failed the block's share of the drop on both nets (``excerpts/hsc_asap7_release_1_2_own_checks.txt``). ``signoff run --release`` on the same build counts the open item as failed.
+  Its router read 704, 193, 177 and 0 markers after iterations 0 to 3, at 10 to 18 minutes an iteration, and the stage ended with no marker after 3,550 s, at +84.6 ps setup and +5.3 ps hold in the flow's extraction (``markers_summary.txt``). The leakage recovery then swapped 8,530 LVT cells to RVT, with slow-corner leakage from 166.8 to 102.8 uW, and left +20.0 ps setup and +5.3 ps hold (``runs/excerpts/hsc_asap7_release_1_2_leakage.txt``). The GDS and views followed. Sign-off of ``hsc_asap7`` (``make signoff-level SIGNOFF_ARGS=--record``) failed only ``ir``, on ``VDD`` at the bump feed (next section). At 4af4c73, with that item listed as a ``tool:`` row and the ``VSS`` points moved to the worst phase, it ended ``SIGNOFF OPEN``, 26 checks passed and 7 not applicable (``excerpts/hsc_asap7_release_1_2_signoff_summary.txt``): setup +20.0 ps at SS, hold +5.3 ps at FF, shift +4.25 ns, port registers within 14.0 ps of the clock's mean, clock-pin slew 18.3 ps, power 7.648 mW on the workload, DRC clean apart from 25,280 markers in 15 rule classes that stock blocks break too (the kit's deck on 36 of the die's 99 windows), and LVS, routing and equivalence clean. The own checks (``scripts/signoff_checks.sh`` at 2602a8d) passed 43 of 45 items and failed the block's share of the drop on both nets (``excerpts/hsc_asap7_release_1_2_own_checks.txt``). ``signoff run --release`` on the same build passed 27 checks, ``record`` among them, and failed ``ir`` only, since it counts an open item as failed (``excerpts/hsc_asap7_release_1_2_bars_summary.txt``).
 
 The drop solver's gap
 ---------------------

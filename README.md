@@ -17,7 +17,7 @@ The picture is the routed `hsc_asap7` block of release 1.2 (101.7 x 84.8 um core
   - The ECO kept one router marker, a short on M3 against a `VDD` via stack, and the markers stage (4dd16b7) rerouted that net with the 52 nets around it and ended with none. The leakage recovery swapped 8,530 LVT cells to RVT (slow-corner leakage 166.8 to 102.8 uW).
   - Sign-off feeds each net at one M9 point in each 50 um cell, at the worst phase, and read 2.156% on `VDD` against the 2% limit. Its solver leaves out the M9 resistance between two node rows of every `VDD` strap, though each strap is one continuous shape, so the grid below that row is fed only around it. The same feed 0.1 um lower, across the gap, reads 1.100%. `signoff/pending` lists the item as a `tool:` row.
   - The project's own solver (`scripts/grid_drop.py`, run by `scripts/ir_share.sh`) solves the same shapes at sign-off's resistances and stands in. At the worst phase it reads 1.434% on `VDD` and 1.507% on `VSS`, within the 2% limit (runs, Ring faults and the ASAP7 grid at a chip's bumps, section The drop solver's gap).
-  - `signoff run --release` counts the open item as failed, so the release bars of `hsc_asap7` do not pass at release 1.2.
+  - `signoff run --release` on the same build passed 27 checks and failed `ir` only, since it counts an open item as failed, so the release bars of `hsc_asap7` do not pass at release 1.2 (`runs/excerpts/hsc_asap7_release_1_2_bars_summary.txt`).
 - **The `hsc_asap7` grid misses its share of the drop at a chip's bumps.** At that feed the block takes 1.51% of the 2% limit (own solver, workload power), over its share of 1%, so a chip with bumps 50 um apart has 0.49% left for its own grid. `signoff/pending` lists the miss. On the placed block with the power spread by cell area, the grid of release 1.1 drops 5.1% at that feed and the release 1.2 grid 0.96%, but the workload's power gathers in the clock tree. The denser M8 breaks the kit's M8.S.6 and M8.S.8 spacing rules far more often than release 1.1's grid, both classes that sign-off counts among a stock ASAP7 block's.
 - **Release 1.1 (40a40f4)** is the last release signed off on both levels, with release bars (`signoff run --release`) on both. Its records stay in `runs/` and `runs/excerpts/`.
 - **CI** (`.ci/run`, which runs `make ci`): see the last line of this section for the run at this release.
@@ -27,7 +27,7 @@ Figures come from release 1.2 unless the row says otherwise. The `hsc_asap7` fig
 | Target | Limit | hsc_asap7 | hsc_sg13g2 | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | OPEN: 26 passed, `ir` open (`tool:` row) | PASS | release 1.2 sign-off |
-| Release bars (`--release`) | SIGNOFF PASS | FAIL on `ir` only (see Status) | PASS (29 passed) | `signoff run --release` on the release 1.2 build |
+| Release bars (`--release`) | SIGNOFF PASS | FAIL: 27 passed, `ir` failed (the `tool:` row) | PASS (29 passed) | `signoff run --release` on the release 1.2 build |
 | Project's own checks | all pass | 43 of 45 (the two drop-share items fail, pending) | 41 of 41 | `scripts/signoff_checks.sh` on the release 1.2 build |
 | Bench runs passing | all | 15 of 15 items | 15 of 15 items | release 1.2 sign-off |
 | Samples per clock | at least 1.0 | 1.000 | 1.000 | same |
