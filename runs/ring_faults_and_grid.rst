@@ -130,7 +130,7 @@ The project's own solver stands in for sign-off's here. ``scripts/grid_dump.tcl`
      - 1.18%
      - 1.507%
 
-Where ``psm``'s network is whole, with every strap fed or with the feed across the gap, the own solver reads 18% to 30% more drop than ``psm``, and it reads the same drop on both sides of the row. On the placed block with every strap fed and 1.6 W/mm2 spread by area, it reads 0.70 mV on ``VDD``, against 0.46 mV in the core and 0.91 mV at its edge from the hand-worked rows of the specification's drop table. A probe on a scratch copy of ``grid_drop.py``, not committed, cut every ``VDD`` strap between y 44.2 and 44.5 um and joined the row below to the strap's top end by one resistor, as ``psm`` does. At sign-off's points it read 3.11%, 2.2 times its own 1.434%, where ``psm``'s 2.156% is 2.0 times its 1.100% across the gap. The own solver's worst phase is (10, 45) for both nets, 1.434% on ``VDD`` and 1.507% on ``VSS``, within the 2% limit and over the block's share of 1%. The ``VSS`` points of the sign-off configuration moved from y 40 to y 45 to match (4af4c73). With the planted fault ``power_x4`` the own check read 5.738% and 6.027% and failed both drop items on both nets.
+Where ``psm``'s network is whole, with every strap fed or with the feed across the gap, the own solver reads 18% to 30% more drop than ``psm``, and it reads the same drop on both sides of the row. On the placed block with every strap fed and 1.6 W/mm2 spread by area, it reads 0.70 mV on ``VDD``, against 0.46 mV in the core and 0.91 mV at its edge from the hand-worked rows of the specification's drop table. A probe on a scratch copy of ``grid_drop.py``, not committed, cut every ``VDD`` strap between y 44.2 and 44.5 um and joined the row below to the strap's top end by one resistor, as ``psm`` does. At sign-off's points it read 3.11%, 2.2 times the whole grid's 1.434%, where ``psm``'s 2.156% is 2.0 times its 1.100% across the gap. The own solver's worst phase is (10, 45) for both nets, 1.434% on ``VDD`` and 1.507% on ``VSS``, within the 2% limit and over the block's share of 1%. The ``VSS`` points of the sign-off configuration moved from y 40 to y 45 to match (4af4c73). With the planted fault ``power_x4`` the own check read 5.738% and 6.027% and failed both drop items on both nets.
 
 Sign-off's ``drop/VDD`` item stays failed. ``signoff/pending`` lists it with a reason that starts with ``tool:``, and the own solver's figure stands in for it.
 
