@@ -20,7 +20,7 @@ The picture is the routed `hsc_asap7` block of release 1.2 (101.7 x 84.8 um core
   - `signoff run --release` on the same build passed 27 checks and failed `ir` only, since it counts an open item as failed, so the release bars of `hsc_asap7` do not pass at release 1.2 (`runs/excerpts/hsc_asap7_release_1_2_bars_summary.txt`).
 - **The `hsc_asap7` grid misses its share of the drop at a chip's bumps.** At that feed the block takes 1.51% of the 2% limit (own solver, workload power), over its share of 1%, so a chip with bumps 50 um apart has 0.49% left for its own grid. `signoff/pending` lists the miss. On the placed block with the power spread by cell area, the grid of release 1.1 drops 5.1% at that feed and the release 1.2 grid 0.96%, but the workload's power gathers in the clock tree. The denser M8 breaks the kit's M8.S.6 and M8.S.8 spacing rules far more often than release 1.1's grid, both classes that sign-off counts among a stock ASAP7 block's.
 - **Release 1.1 (40a40f4)** is the last release signed off on both levels, with release bars (`signoff run --release`) on both. Its records stay in `runs/` and `runs/excerpts/`.
-- **CI** (`.ci/run`, which runs `make ci`): `.ci/run` in a clean clone of 1bfc208 with an empty HOME passed 6 of 6 checks in about 47 minutes (bench 2,605 s, placement of `hsc_sg13g2` 1,529 s, at THREADS=4, beside the release bars run of `hsc_asap7`). The commits after 1bfc208 change documents, records and excerpts only.
+- **CI** (`.ci/run`, which runs `make ci`): `.ci/run` in a clean clone of 3e140fc with an empty HOME passed 6 of 6 checks in about 36 minutes (bench 2,060 s, placement of `hsc_sg13g2` 851 s, at THREADS=4 with no other run). It also passed at 1bfc208, the last commit that changed the flow. The commits after 3e140fc change this README only.
 
 Figures come from release 1.2 unless the row says otherwise. The `hsc_asap7` figures are from its sign-off at 4af4c73 and its own checks at 2602a8d on the release 1.2 build.
 
